@@ -43,9 +43,9 @@ COMMON_INPUTS := $(PNR_DIR)/setup.tcl
 SDC_stripe    := $(STRIPE_SDC) $(filter-out $(STRIPE_SDC),$(wildcard $(dir $(STRIPE_SDC))fex_stripe.*.sdc))
 SDC_top       := $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))fex_top.*.sdc))
 
-ENV_stripe = FLOW_HOME=$(FLOW_HOME) LEVEL=fex_stripe OUT_DIR=$(STRIPE_DIR) \
+ENV_stripe = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=fex_stripe OUT_DIR=$(STRIPE_DIR) \
              NETLIST=$(STRIPE_NETLIST) SDC=$(STRIPE_SDC) FEX_SDC_DIR=$(CURDIR)/$(dir $(STRIPE_SDC))
-ENV_top    = FLOW_HOME=$(FLOW_HOME) LEVEL=fex_top OUT_DIR=$(TOP_DIR) \
+ENV_top    = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=fex_top OUT_DIR=$(TOP_DIR) \
              NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) FEX_SDC_DIR=$(CURDIR)/$(dir $(TOP_SDC)) \
              STRIPE_LEF=$(STRIPE_LEF) STRIPE_LIB_SS=$(STRIPE_LIB_SS) STRIPE_LIB_FF=$(STRIPE_LIB_FF)
 
