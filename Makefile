@@ -128,6 +128,41 @@ timing-top: $(STRIPE_NETLIST) $(TOP_NETLIST)
 
 include flow/pnr.mk
 include flow/route.mk
+-include flow/scan.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Flat timing links the partition's routed netlist into each of the top's
+# four copies, with the parasitics of each level, one corner a session.
+FLAT_TIMING = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_DIR)/fex_top.v TOP_SPEF=$(TOP_DIR)/fex_top.spef \
+              STRIPE_NETLIST=$(STRIPE_DIR)/fex_stripe.v STRIPE_SPEF=$(STRIPE_DIR)/fex_stripe.spef \
+              SDC=$(CURDIR)/flow/constraints/fex_top.func.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing check-layout signoff
+
+flat-timing:
+	@$(call require,$(TOP_DIR)/fex_top.v $(STRIPE_DIR)/fex_stripe.v,make views-top abstract-stripe)
+	@status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner REPORT=$(BUILD)/flat_$$corner.rpt $(FLAT_TIMING) > $(BUILD)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -E "^flat|^FLAT" $(BUILD)/flat_$$corner.log || { tail -5 $(BUILD)/flat_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+check-layout:
+	$(call check_floorplan,$(STRIPE_DIR)/6_final.odb,$(STRIPE_DIR)/check_layout.txt,make route-stripe)
+	$(call check_floorplan,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/check_layout.txt,make route-top)
+
+# Every level from its netlist to GDS and views, the project's own checks,
+# then the sign-off command at each level. A check that fails stops here.
+signoff: route-stripe abstract-stripe route-top views-top
+	$(MAKE) --no-print-directory check-layout
+	$(MAKE) --no-print-directory scan-shift-stripe scan-shift-top
+	$(MAKE) --no-print-directory flat-timing
+	signoff run signoff/fex_stripe.toml --out $(BUILD)/signoff/fex_stripe
+	signoff run signoff/fex_top.toml --out $(BUILD)/signoff/fex_top
 
 # ============================================================================
 # Help

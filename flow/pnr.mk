@@ -43,9 +43,9 @@ COMMON_INPUTS := $(PNR_DIR)/setup.tcl
 SDC_stripe    := $(STRIPE_SDC) $(filter-out $(STRIPE_SDC),$(wildcard $(dir $(STRIPE_SDC))fex_stripe.*.sdc))
 SDC_top       := $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))fex_top.*.sdc))
 
-ENV_stripe = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=fex_stripe OUT_DIR=$(STRIPE_DIR) \
+ENV_stripe = FLOW_HOME=$(FLOW_HOME) LEVEL=fex_stripe OUT_DIR=$(STRIPE_DIR) \
              NETLIST=$(STRIPE_NETLIST) SDC=$(STRIPE_SDC) FEX_SDC_DIR=$(CURDIR)/$(dir $(STRIPE_SDC))
-ENV_top    = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=fex_top OUT_DIR=$(TOP_DIR) \
+ENV_top    = FLOW_HOME=$(FLOW_HOME) LEVEL=fex_top OUT_DIR=$(TOP_DIR) \
              NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) FEX_SDC_DIR=$(CURDIR)/$(dir $(TOP_SDC)) \
              STRIPE_LEF=$(STRIPE_LEF) STRIPE_LIB_SS=$(STRIPE_LIB_SS) STRIPE_LIB_FF=$(STRIPE_LIB_FF)
 
@@ -103,18 +103,34 @@ $(STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sha256
 # Partition views
 # ============================================================================
 
+# The views come from the routed partition. ABSTRACT_SOURCE=4_place gives
+# early ones from placement, with ideal clocks and estimated wires.
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_INPUTS := $(COMMON_INPUTS) $(PNR_DIR)/abstract.tcl $(PNR_DIR)/settings/fex_stripe.tcl \
-                   $(STRIPE_DIR)/4_place.odb $(SDC_stripe)
+                   $(STRIPE_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_stripe)
 
-$(STRIPE_DIR)/abstract.sha256: FORCE $(STRIPE_DIR)/4_place.odb
-	$(call stamp,$(ABSTRACT_INPUTS),$(ENV_stripe))
+$(STRIPE_DIR)/abstract.sha256: FORCE $(STRIPE_DIR)/$(ABSTRACT_SOURCE).odb
+	$(call stamp,$(ABSTRACT_INPUTS),$(ENV_stripe) $(ABSTRACT_SOURCE))
 
 # One session for each corner, so that neither view takes the other's arcs.
 $(STRIPE_LIB_SS) $(STRIPE_LEF) &: $(STRIPE_DIR)/abstract.sha256
-	$(call run_openroad,$(ENV_stripe) CORNER=SS,$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_SS.log)
+	$(call run_openroad,$(ENV_stripe) CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_SS.log)
 
 $(STRIPE_LIB_FF): $(STRIPE_DIR)/abstract.sha256
-	$(call run_openroad,$(ENV_stripe) CORNER=FF,$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_FF.log)
+	$(call run_openroad,$(ENV_stripe) CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_FF.log)
+
+# The top's hand-off views, from its routed database
+TOP_VIEWS := $(TOP_DIR)/fex_top.lef $(TOP_DIR)/fex_top_SS.lib $(TOP_DIR)/fex_top_FF.lib
+
+$(TOP_DIR)/abstract.sha256: FORCE $(TOP_DIR)/6_final.odb
+	$(call stamp,$(COMMON_INPUTS) $(PNR_DIR)/abstract.tcl $(PNR_DIR)/settings/fex_top.tcl \
+	  $(TOP_DIR)/6_final.odb $(SDC_top) $(STRIPE_VIEWS),$(ENV_top))
+
+$(TOP_DIR)/fex_top_SS.lib $(TOP_DIR)/fex_top.lef &: $(TOP_DIR)/abstract.sha256
+	$(call run_openroad,$(ENV_top) CORNER=SS,$(PNR_DIR)/abstract.tcl,$(TOP_DIR)/abstract_SS.log)
+
+$(TOP_DIR)/fex_top_FF.lib: $(TOP_DIR)/abstract.sha256
+	$(call run_openroad,$(ENV_top) CORNER=FF,$(PNR_DIR)/abstract.tcl,$(TOP_DIR)/abstract_FF.log)
 
 # ============================================================================
 # Pictures
@@ -136,12 +152,14 @@ endef
 
 CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: pnr-stripe pnr-top abstract-stripe pnr-images ir-stripe ci-place
+.PHONY: pnr-stripe pnr-top abstract-stripe views-top pnr-images ir-stripe ci-place
 .PHONY: check-floorplan check-floorplan-stripe-global
 
 pnr-stripe: $(STRIPE_DIR)/4_place.odb
 
 abstract-stripe: $(STRIPE_VIEWS)
+
+views-top: $(TOP_VIEWS)
 
 pnr-top: $(TOP_DIR)/4_place.odb
 

@@ -2,37 +2,55 @@
 # route.mk : layout stages from scan chains to the final stream
 # ============================================================================
 
-ROUTE_STAGES := 5_stitch 5_1_tree 5_cts 6_1_global 6_route 6_final
-SCRIPT_5_stitch    := stitch
-SCRIPT_5_1_tree    := clock_tree
-SCRIPT_5_cts       := cts
-SCRIPT_6_1_global  := global_route
-SCRIPT_6_route     := route
-SCRIPT_6_final     := final
-PREVIOUS_5_stitch   := 4_place
-PREVIOUS_5_1_tree   := 5_stitch
-PREVIOUS_5_cts      := 5_1_tree
+ROUTE_STAGES := 5_1_tree 5_2_stitch 5_cts 6_1_global 6_route 6_2_eco 6_final
+SCRIPT_5_1_tree     := clock_tree
+SCRIPT_5_2_stitch   := stitch
+SCRIPT_5_cts        := cts
+SCRIPT_6_1_global   := global_route
+SCRIPT_6_route      := route
+SCRIPT_6_2_eco      := eco
+SCRIPT_6_final      := final
+PREVIOUS_5_1_tree   := 4_place
+PREVIOUS_5_2_stitch := 5_1_tree
+PREVIOUS_5_cts      := 5_2_stitch
 PREVIOUS_6_1_global := 5_cts
 PREVIOUS_6_route    := 6_1_global
-PREVIOUS_6_final    := 6_route
+PREVIOUS_6_2_eco    := 6_route
+PREVIOUS_6_final    := 6_2_eco
 
+# The chains are stitched once the tree stands, in the order of its leaves.
 # Repair after the tree and at global route sees setup at the slow corner
 # and hold at both.
-CORNERS_5_stitch    := SS
 CORNERS_5_1_tree    := SS
+CORNERS_5_2_stitch  := SS
 CORNERS_5_cts       := SS FF
 CORNERS_6_1_global  := SS FF
 CORNERS_6_route     := SS
+CORNERS_6_2_eco     := SS FF
 CORNERS_6_final     := SS
+
+# Detailed routing takes most of the run and gains the most from threads.
+THREADS_6_route     := 8
+THREADS_6_2_eco     := 8
+stage_threads = $(or $(THREADS_$(1)),$(THREADS))
 
 route_inputs = $(call inputs,$(1),$(2)) $(PNR_DIR)/setup_route.tcl \
                $(PNR_DIR)/settings/fex_$(1)_route.tcl $(SDC_$(1))
 
 $(ROUTE_STAGES:%=$(STRIPE_DIR)/%.sha256): $(STRIPE_DIR)/%.sha256: FORCE $$(call route_inputs,stripe,$$*)
-	$(call stamp,$(call route_inputs,stripe,$*),$(ENV_stripe) $(CORNERS_$*))
+	$(call stamp,$(call route_inputs,stripe,$*),$(ENV_stripe) $(CORNERS_$*) THREADS=$(call stage_threads,$*))
 
 $(ROUTE_STAGES:%=$(STRIPE_DIR)/%.odb): $(STRIPE_DIR)/%.odb: $(STRIPE_DIR)/%.sha256
-	$(call run_openroad,$(ENV_stripe) CORNERS="$(CORNERS_$*)",$(PNR_DIR)/$(SCRIPT_$*).tcl,$(STRIPE_DIR)/$*.log)
+	$(call run_openroad,$(ENV_stripe) THREADS=$(call stage_threads,$*) CORNERS="$(CORNERS_$*)",$(PNR_DIR)/$(SCRIPT_$*).tcl,$(STRIPE_DIR)/$*.log)
+
+# As before placement, the top hashes the partition's views but never
+# starts a partition run.
+$(ROUTE_STAGES:%=$(TOP_DIR)/%.sha256): $(TOP_DIR)/%.sha256: FORCE $$(call route_inputs,top,$$*)
+	@$(call require,$(STRIPE_VIEWS),make abstract-stripe)
+	$(call stamp,$(call route_inputs,top,$*) $(STRIPE_VIEWS),$(ENV_top) $(CORNERS_$*) THREADS=$(call stage_threads,$*))
+
+$(ROUTE_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sha256
+	$(call run_openroad,$(ENV_top) THREADS=$(call stage_threads,$*) CORNERS="$(CORNERS_$*)",$(PNR_DIR)/$(SCRIPT_$*).tcl,$(TOP_DIR)/$*.log)
 
 # ============================================================================
 # Stream
@@ -50,27 +68,39 @@ STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STREAM_GDS   := $(STREAM_VTS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
 
-$(STRIPE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(STRIPE_DIR)
+TOP_STREAM_LEFS := $(STREAM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(STRIPE_LEF)
+TOP_STREAM_GDS  := $(STREAM_GDS) $(STRIPE_DIR)/6_final.gds
 
-$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/klayout.lyt
-	@start=$$(date +%s); \
-	if ! GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=fex_stripe \
-	  -rd in_def=$(STRIPE_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(STRIPE_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(STRIPE_DIR)/6_stream.log 2>&1; then \
-	  tail -20 $(STRIPE_DIR)/6_stream.log; echo "failed: stream, log $(STRIPE_DIR)/6_stream.log"; exit 1; \
+# $(1) folder, $(2) design, $(3) LEF files, $(4) GDS files
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) > $(1)/6_stream.log 2>&1
+	@start=$$$$(date +%s); \
+	if ! GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(2) \
+	  -rd in_def=$(1)/6_final.def -rd in_files="$(4)" -rd seal_file="" \
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/6_stream.log 2>&1; then \
+	  tail -20 $(1)/6_stream.log; echo "failed: stream, log $(1)/6_stream.log"; exit 1; \
 	fi; \
-	echo "6_stream: $$(( $$(date +%s) - start )) s"
+	echo "6_stream: $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/6_final.odb
+	$(call stream,$(STRIPE_DIR),fex_stripe,$(STREAM_LEFS),$(STREAM_GDS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb
+	@$(call require,$(STRIPE_DIR)/6_final.gds $(STRIPE_LEF),make route-stripe abstract-stripe)
+	$(call stream,$(TOP_DIR),fex_top,$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS))
 
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: route-stripe report-route-stripe
+.PHONY: route-stripe route-top report-route-stripe
 
 route-stripe: $(STRIPE_DIR)/6_final.gds
+
+route-top: $(TOP_DIR)/6_final.gds
 
 # One session for each corner and mode, from the final database as it stands
 report-route-stripe:

@@ -27,6 +27,8 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 set targets {
   fex_stripe {
     utilization      {45 62}
+    outline_ratio    {1.0 1.5}
+    max_slvt         28.0
     max_layer        M6
     supply_layer     M6
     pin_channel      {8.0 8.2}
@@ -36,6 +38,8 @@ set targets {
   }
   fex_top {
     utilization      {0 70}
+    outline_ratio    {3.3 3.7}
+    max_slvt         28.0
     max_layer        M7
     supply_layer     M9
     partition_gap    {0.0 12.0}
@@ -85,9 +89,13 @@ set core    [$block getCoreArea]
 set die     [$block getDieArea]
 set macros  {}
 set cells   {}
+set fillers 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    incr fillers
   } else {
     lappend cells $inst
   }
@@ -120,6 +128,23 @@ lassign [dict get $target utilization] low high
 item utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of the free core area (%.0f of %.0f um2), target %s to %s%%" \
     $utilization $cell_area $free_area $low $high]
+
+# Fill and decap cells are left out of the utilization and the Vt count.
+set slvt 0
+foreach inst $cells {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max(1, [llength $cells])}]
+item slvt_share [expr {[llength $cells] > 0 && $slvt_share <= [dict get $target max_slvt]}] \
+  [format "%.1f%% of %d cells are SLVT (%d fill and decap cells not counted), limit %.0f%%" \
+    $slvt_share [llength $cells] $fillers [dict get $target max_slvt]]
+
+set ratio [expr {[um [$die dx]] / [um [$die dy]]}]
+lassign [dict get $target outline_ratio] low high
+item outline_ratio [expr {$ratio >= $low && $ratio <= $high}] \
+  [format "die %.1f x %.1f um, %.2f:1, target %s to %s" [um [$die dx]] [um [$die dy]] $ratio $low $high]
 
 # ----------------------------------------------------------------------------
 # Macros

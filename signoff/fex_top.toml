@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/fex_top.v"
-odb   = "build/top/6_final.odb"
-gds   = "build/top/6_final.gds"
+odb   = "build/top/pnr/6_final.odb"
+gds   = "build/top/pnr/6_final.gds"
 
 # ============================================================================
 # Modes

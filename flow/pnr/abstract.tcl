@@ -1,10 +1,11 @@
 # ============================================================================
-# abstract.tcl : partition LEF and timing view for one corner
+# abstract.tcl : level views for one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/4_place.odb
+set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+read_db $out_dir/$source_stage.odb
 
 # ----------------------------------------------------------------------------
 # Constraints without a clock driver
@@ -31,10 +32,24 @@ foreach path [glob $sdc_source/$design.*.sdc] {
   close $out
 }
 set ::env(FEX_SDC_DIR) $sdc_copy
-read_constraints $sdc_copy/[file tail $::env(SDC)]
 
-set_wire_model
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A routed level is extracted, with its tree propagated. A placed one, for
+# an early start of the level above, has ideal clocks and estimated wires.
+if {$source_stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_constraints $sdc_copy/[file tail $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  read_constraints $sdc_copy/[file tail $::env(SDC)]
+  set_wire_model
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -44,4 +59,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  if {$source_stage eq "6_final"} {
+    write_verilog $out_dir/$design.v
+    write_spef $out_dir/$design.spef
+    write_sdc -no_timestamp $out_dir/$design.sdc
+  }
 }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $out_dir/5_stitch.odb
+read_db $out_dir/4_place.odb
 
 read_constraints $::env(SDC)
 set_wire_model
@@ -17,12 +17,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the flops. Their clock pins leave the net for the build and join
-# the flops' tree after it.
+# ahead of the flops. The SRAMs' clock pins leave the net for the build and
+# join the flops' tree after it. Partitions stay on the macro tree, which
+# allows for their insertion delay.
 set macro_clocks {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && !([info exists partition_master] && [$master getName] eq $partition_master)} {
     lappend macro_clocks $iterm [$iterm getNet]
     $iterm disconnect
   }

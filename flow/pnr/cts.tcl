@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $out_dir/5_1_tree.odb
+read_db $out_dir/5_2_stitch.odb
 
 set block [ord::get_db_block]
 

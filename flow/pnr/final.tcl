@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $out_dir/6_route.odb
+read_db $out_dir/6_2_eco.odb
 
 filler_placement $fill_masters
 global_connect

@@ -14,7 +14,7 @@ restrict_cells
 
 set block [ord::get_db_block]
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Overflow is read from the router's final table, so that a congested run

@@ -2,8 +2,7 @@
 # setup.tcl : kit views, level settings and corner for a stage
 # ============================================================================
 
-# Runs repeat exactly only at a fixed thread count: THREADS from make, else 4.
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count 4
 
 set flow_dir   [file dirname [file normalize [info script]]]
 set level      $::env(LEVEL)

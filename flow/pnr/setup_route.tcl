@@ -23,6 +23,11 @@ if {[llength $corners] > 1} {
 }
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# Runs repeat exactly only at one thread count: THREADS from make, else 4.
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 source $flow_dir/settings/${level}_route.tcl
 
 if {[llength $corners] > 1} {

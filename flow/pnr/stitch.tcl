@@ -1,18 +1,21 @@
 # ============================================================================
-# stitch.tcl : scan chains by clock and location
+# stitch.tcl : scan chains by clock, clock leaf and location
 # ============================================================================
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $out_dir/4_place.odb
+read_db $out_dir/5_1_tree.odb
 
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 set_wire_model
 restrict_cells
 
 set block [ord::get_db_block]
 set top   [[$block getCoreArea] yMax]
 set band  [expr {round($chain_band * [$block getDbUnitsPerMicron])}]
+set leaf_rows [expr {round($leaf_band * [$block getDbUnitsPerMicron])}]
 
 # ----------------------------------------------------------------------------
 # Scan flops by clock
@@ -25,7 +28,7 @@ foreach inst [$block getInsts] {
     incr scan_total
   }
 }
-foreach clock [lsort -unique $chain_clocks] {
+foreach clock [lsort -unique [dict values $chain_clocks]] {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
@@ -42,20 +45,56 @@ if {$claimed != $scan_total} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock leaf and location
 # ----------------------------------------------------------------------------
 
-# Bands of ten rows are taken north to south, each crossed west to east and
-# east to west in turn.
-proc serpentine {flops} {
+# Neighbours on one leaf of the tree see almost no skew, so a chain visits
+# the leaves one after another and so needs hold buffers only where it
+# moves to the next leaf. Leaves are taken by the centre of their flops in
+# bands north to south, each band crossed west to east and east to west in
+# turn, and the flops of a leaf the same way in bands of a few rows.
+proc serpentine {entries band} {
   set keyed {}
-  foreach inst $flops {
-    set box  [$inst getBBox]
-    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
-    set row  [expr {($::top - ([$box yMin] + [$box yMax]) / 2) / $::band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  foreach entry $entries {
+    lassign $entry item x y
+    set row [expr {($::top - $y) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_order {flops} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set entries {}
+  dict for {net members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend entries [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set order {}
+  foreach members [serpentine $entries $::leaf_rows] {
+    set placed {}
+    foreach inst $members {
+      lappend placed [list $inst {*}[centre $inst]]
+    }
+    lappend order {*}[serpentine $placed $::band]
+  }
+  puts "scan: [llength $flops] flops on [dict size $leaves] clock leaves"
+  return $order
 }
 
 # A synchronizer's first stage feeds only its second, in shift as in
@@ -87,8 +126,8 @@ proc keep_synchronizers {order} {
 # that would end on a first stage takes its second stage too.
 set chains {}
 foreach clock [dict keys $domains] {
-  set order [keep_synchronizers [serpentine [dict get $domains $clock]]]
-  set numbers [lsearch -all -exact $chain_clocks $clock]
+  set order [keep_synchronizers [leaf_order [dict get $domains $clock]]]
+  set numbers [lsort -integer [dict keys [dict filter $chain_clocks value $clock]]]
   set start 0
   foreach number $numbers {
     set end [expr {$number == [lindex $numbers end]
@@ -142,7 +181,7 @@ proc tie_load {port} {
   }
 }
 
-set chain_file [open $out_dir/5_stitch.chains w]
+set chain_file [open $out_dir/5_2_stitch.chains w]
 puts $chain_file "# chain position instance inversions_from_scan_in"
 dict for {number flops} [lsort -stride 2 -integer -index 0 $chains] {
   set previous [[$block findBTerm scan_in\[$number\]] getNet]
@@ -170,7 +209,7 @@ dict for {number flops} [lsort -stride 2 -integer -index 0 $chains] {
   $load disconnect
   $load connect $previous
   puts [format "scan: chain %d on %s, %d flops, %.0f um, %s to %s, scan_out inverted %d times" \
-    $number [lindex $chain_clocks $number] [llength $flops] \
+    $number [dict get $chain_clocks $number] [llength $flops] \
     [expr {$length / double([$block getDbUnitsPerMicron])}] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName] [llength $flops]]
 }
@@ -220,4 +259,4 @@ estimate_parasitics -placement
 report_utilization
 report_corners stitch
 
-write_stage 5_stitch
+write_stage 5_2_stitch

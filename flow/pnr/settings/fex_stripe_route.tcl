@@ -7,8 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # Chain k runs from scan_in[k] to scan_out[k] over the flops of its clock.
-set chain_clocks        {clk clk clk ring_clk}
+set chain_clocks        {0 clk 1 clk 2 clk 3 ring_clk}
 set chain_band          2.7
+set leaf_band           20.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -28,6 +29,9 @@ set cts_setup_margin    5.0
 # ----------------------------------------------------------------------------
 
 set route_adjustment    0.25
+# The tree is sized for wires on M5. With clocks routed on M2 to M6, hold at
+# the fast corner fell from +7 to -81 ps between the tree and global route.
+set clock_layers        M4-M6
 set route_setup_floor   -20.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R

@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup_route.tcl]
+
+read_db $out_dir/6_route.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+restrict_cells
+
+set block [ord::get_db_block]
+
+# The kit has one extraction model. Its parasitics are written once and
+# read for each corner, since one extraction annotates only one.
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out_dir/6_2_eco.spef
+  foreach corner $::corners {
+    if {[llength $::corners] > 1} {
+      read_spef -corner $corner $::out_dir/6_2_eco.spef
+    } else {
+      read_spef $::out_dir/6_2_eco.spef
+    }
+  }
+}
+
+extract
+report_corners "routed before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only nets whose pins change are routed again. As in the earlier stages,
+# the scan ports are freed so that shift paths keep their hold.
+set held_ports [get_ports [list $scan_enable_port scan_in*]]
+unset_case_analysis $held_ports
+
+set violated [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+if {$violated} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 0 -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  set_routing_layers -signal $signal_layers
+  detailed_route -output_drc $out_dir/6_2_eco_drc.rpt -verbose 1
+  write_stage 6_2_eco
+  extract
+}
+set_case_analysis 0 $held_ports
+
+report_corners "routed"
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 2 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -corner $corner -group_path_count 2 -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Without repair the routed database passes on unchanged, free of the
+# extraction's parasitics.
+if {!$violated} {
+  file copy -force $out_dir/6_route.odb $out_dir/6_2_eco.odb
+  puts "eco: no violations, 6_route passed on as 6_2_eco"
+}

@@ -1,0 +1,102 @@
+# ============================================================================
+# flat_timing.tcl : whole-block timing across partitions in sta
+# ============================================================================
+
+# Inputs from the environment: FLOW_HOME, CORNER (SS or FF), TOP_NETLIST,
+# TOP_SPEF, STRIPE_NETLIST, STRIPE_SPEF, SDC and REPORT. The top's netlist
+# names fex_stripe as a cell; here it is linked to the partition's own
+# netlist, and each copy takes the partition's parasitics.
+
+proc fail {message} {
+  puts "FLAT FAIL: $message"
+  exit 1
+}
+
+foreach name {FLOW_HOME CORNER TOP_NETLIST TOP_SPEF STRIPE_NETLIST STRIPE_SPEF SDC REPORT} {
+  if {![info exists ::env($name)]} {
+    fail "$name not set"
+  }
+}
+set corner $::env(CORNER)
+if {$corner ni {SS FF}} {
+  fail "corner $corner is neither SS nor FF"
+}
+foreach name {TOP_NETLIST TOP_SPEF STRIPE_NETLIST STRIPE_SPEF SDC} {
+  if {![file exists $::env($name)]} {
+    fail "$::env($name) missing"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach tag {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    lappend libraries $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+  }
+  lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+}
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x256.lib
+foreach library $libraries {
+  if {![file exists $library]} {
+    fail "$library missing"
+  }
+  read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+read_verilog $::env(STRIPE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design fex_top
+
+set partitions [get_cells -quiet -filter "ref_name == fex_stripe" *]
+if {[llength $partitions] != 4} {
+  fail "[llength $partitions] partition instances linked, 4 expected"
+}
+
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(STRIPE_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+report_parasitic_annotation > $::env(REPORT)
+set file [open $::env(REPORT)]
+set annotation [read $file]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
+  fail "no count of unannotated drivers in the annotation report"
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers without parasitics, see $::env(REPORT)"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(REPORT)
+
+set setup [sta::worst_slack -max]
+set hold  [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+puts [format "flat %s: setup worst %.1f ps (TNS %.1f), hold worst %.1f ps" $corner $setup $setup_tns $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT FAIL: negative slack at $corner"
+  exit 1
+}
+puts "FLAT PASS at $corner"
