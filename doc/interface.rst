@@ -40,12 +40,17 @@ streams follow AXI4-Stream, and a transfer happens on a rising edge of
    ``scan_out``          out    18      both        chain outputs, shift mode only
    ====================  =====  ======  ==========  ==========================================
 
-``pix_tready`` is driven from a flip-flop and is low while ``rst_n`` is low or
-the synchronized core reset is active. ``desc_tvalid`` is low under the same
-condition, and ``ring_out_valid`` is low while ``ring_rst_n`` is low or the
-synchronized ring reset is active. ``pix_tready`` does not depend on
-``pix_tvalid`` in the same cycle. Once ``desc_tvalid`` is high it stays high,
-with ``desc_tdata`` and ``desc_tlast`` unchanged, until the beat is accepted.
+``pix_tready``, ``desc_tvalid`` and ``ring_out_valid`` are formed from
+flip-flops of their own clock and change only on its rising edge. No output
+depends combinationally on ``rst_n`` or ``ring_rst_n``. When a reset pin
+falls, each of the three closes on an edge of its own clock before the logic
+behind it enters reset, and transfers on the edges before complete normally.
+It opens again after that logic has left reset, and ``pix_tready`` only once
+the refreshed configuration has been captured (specification, sections 2 and
+12.3). ``pix_tready`` does not depend on ``pix_tvalid`` in the same cycle.
+Once ``desc_tvalid`` is high it stays high, with ``desc_tdata`` and
+``desc_tlast`` unchanged, until the beat is accepted or a core reset closes
+the port.
 
 Scan chains 0 to 15 pass through the partitions (chain 4 j + c is chain c of
 ``u_stripe`` j), chain 16 holds the top's ``clk`` flip-flops and chain 17 its

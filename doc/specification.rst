@@ -63,28 +63,52 @@ mixes clock domains. Clock gates are ICG cells behind a wrapper, with
 
 Resets are ``rst_n`` (core) and ``ring_rst_n`` (ring), both active low and
 asynchronous at the top pins, and each is held low for at least eight cycles
-of its clock. Each enters a two-flip-flop synchronizer in the
-top. A registered synchronous reset then goes to the top logic and to the
-partitions' ``rst_n`` and ``ring_rst_n`` ports, which are synchronous to the
-partition's clock. All four partitions leave reset on the same cycle.
-``pix_tready``, ``desc_tvalid`` and ``ring_out_valid`` are gated with their
-raw reset pin at the port, so no transfer completes from the first clock edge
-after a reset pin falls until the synchronized reset has ended. The ring has
-no ready signal: bytes on ``ring_in`` are taken from the fourth rising edge of
-``ring_clk`` after ``ring_rst_n`` rises.
+of its clock. Each pin enters a two-flip-flop synchronizer in the top, which
+drives two registers of the same clock: the port enable and the synchronous
+reset of the logic. The top logic and the partitions' ``rst_n`` and
+``ring_rst_n`` ports take this reset, and all four partitions leave reset on
+the same cycle.
+
+``pix_tready`` and ``desc_tvalid`` are gated by the core port enable and
+``ring_out_valid`` by the ring port enable, so each changes only on a rising
+edge of its own clock, and no output depends combinationally on a reset pin.
+When a pin falls, the port enable clears first and the logic enters reset one
+edge later. When it rises, the logic leaves reset first and the port enable
+sets one edge later. Edges are counted from the first rising edge of the
+clock after the pin changes. A synchronizer may add one edge when the pin
+changes close to an edge.
+
+.. table:: Reset sequence
+
+   ==============================  ============  =========  =========
+   Register                        Clock         Pin falls  Pin rises
+   ==============================  ============  =========  =========
+   core port enable                ``clk``       3          4
+   top core logic                  ``clk``       4          3
+   partition ``rst_n``             ``clk``       6          5
+   ring port enable                ``ring_clk``  3          4
+   top ring logic, ``ring_rst_n``  ``ring_clk``  4          3
+   ==============================  ============  =========  =========
+
+Transfers on the edges before a port enable clears complete normally. The
+ring has no ready signal: bytes on ``ring_in`` are taken from the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 A core reset alone clears the pixel path, filters, queues, normalizer,
-descriptor buffer pointers and status counters of the ``clk`` domain. The
-configuration registers live in the ring domain and keep their values. After
-a core reset the core requests a fresh copy of the configuration (section
-12.3) and uses it from the first group that starts after the copy arrives.
-Until a copy has arrived the core uses the reset values of the configuration
-registers.
+descriptor buffer pointers and status counters of the ``clk`` domain, and the
+descriptors in flight with them. The configuration registers live in the
+ring domain and keep their values. After a core reset the core requests a
+fresh copy of the configuration and holds ``pix_tready`` low until the copy
+has been captured (section 12.3). If the ring is in reset as well, the copy
+is taken after the ring has left reset. The first group after a core reset
+therefore runs on the current values of the configuration registers, never
+on their reset values.
 
 A ring reset alone returns the configuration registers and the ring pipeline
-to their reset values. The core keeps running on the copy it captured last. A
-ring reset drops a pending capture request, so no reset value is captured by
-the core unless a later write or refresh request moves it.
+to their reset values and does not affect the pixel path. The core keeps
+running on the copy it captured last. A ring reset drops a pending capture
+request, so no reset value is captured by the core unless a later write or
+refresh request moves it.
 
 3. Pixel Stream and Stripes
 ===========================
@@ -112,6 +136,12 @@ response uses pixels of two groups. With H below 63 no keypoint is kept.
 The configuration (THRESH and HEIGHT) that a group uses is the copy that is
 active at its ``pix_tuser`` beat. The dealer sends it to all four partitions
 with that beat, so every stripe of a group uses the same values.
+
+A core reset in the middle of a group ends that group. Once ``pix_tready``
+is high again the intake accepts beats and discards every beat up to the
+next one with ``pix_tuser``, which starts a new group at beat 0 and row 0.
+No keypoint of the interrupted group is reported, so the source may go on
+sending the rest of it.
 
 4. Integral Image
 =================
@@ -600,10 +630,18 @@ register vector steady and raises the request. The core captures the vector
 only on a rising synchronized request, then raises the acknowledge. The ring
 side drops the request on the synchronized acknowledge, and the core drops
 the acknowledge when the request falls. A write that arrives during a
-handshake raises a new request after it. After a core reset the core raises a
-refresh request of its own, and the ring side answers it with a request
-carrying its current vector. A ring reset drops the request without a
-capture.
+handshake raises a new request after it. A ring reset drops the request
+without a capture.
+
+A core reset raises a refresh request, which the core holds until it
+captures a vector after the release. The ring side answers it with a request
+carrying its current vector, once the ring is out of reset and no handshake
+is in progress. The acknowledge is held high through a core reset, so a
+request raised before the release ends without a capture and the refresh
+follows it. The capture that clears the refresh request opens the pixel
+intake. With ``clk`` at 1.0 GHz, ``ring_clk`` at 250 MHz, the ring out of
+reset and no handshake in progress, ``pix_tready`` rises 15 to 25 ``clk``
+edges after ``rst_n`` rises.
 
 The captured vector becomes active at the next ``pix_tuser`` beat. Status
 counters cross from ``clk`` to ``ring_clk`` by the same handshake, refreshed

@@ -74,13 +74,6 @@ name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 1.8]
 
-# ring_rst_n is timed as a ring_clk input into its synchronizer and into the
-# gate of ring_out_valid, whose outside delay already takes 1.8 ns of the
-# period.
-[[timing.port]]
-name     = "ring_rst_n"
-input_ns = [0.0, 0.5]
-
 # ============================================================================
 # Scan
 # ============================================================================

@@ -6,17 +6,16 @@
 # Reset pins
 # ============================================================================
 
-# rst_n falls at any time. It enters the first stage of its synchronizer and
-# gates pix_tready and desc_tvalid at the port, so that no transfer completes
-# once the pin has fallen. One core period bounds these paths, outside delay
-# included, and hold has no meaning for the synchronizer's unclocked input.
+# rst_n changes at any time and loads only the first stage of its
+# synchronizer. One core period bounds the path, outside delay included, so
+# the ports close and the logic enters reset on the counted clk edges. Hold
+# has no meaning for the unclocked input.
 set core_reset_stage [get_pins u_core_reset/u_sync/stage1*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
-  -to [concat $core_reset_stage [get_ports {pix_tready desc_tvalid}]]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 
-# ring_rst_n enters its synchronizer at any time. One core period bounds the
-# path, as for rst_n, and hold has no meaning for the unclocked input.
+# ring_rst_n likewise loads only its synchronizer, and the same bound keeps
+# its counted ring_clk edges, with hold left out for the same reason.
 set ring_reset_stage [get_pins u_ring_reset/u_sync/stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage

@@ -31,7 +31,8 @@ set_input_delay  {*}$core_clock -min 0   [get_ports desc_tready]
 set_output_delay {*}$core_clock -max 450 $descriptor_outputs
 set_output_delay {*}$core_clock -min 0   $descriptor_outputs
 
-# Core reset pin, bounded with the crossings
+# The reset pin has no clock of its own. A zero delay gives its path a start,
+# and the bound to its synchronizer is set with the crossings.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 
 # ============================================================================
@@ -48,10 +49,5 @@ set_input_delay  {*}$ring_clock -min 0    $ring_inputs
 set_output_delay {*}$ring_clock -max 1800 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
-# The gate of ring_out_valid cannot take the 1000 ps bound of the other
-# reset paths, since the 1800 ps outside the port already exceed it. The
-# asynchronous pin is given 500 ps outside instead, so that gate is timed
-# as a ring_clk path with 1670 ps inside, and the synchronizer path keeps
-# 500 ps under its 1000 ps bound.
-set_input_delay {*}$ring_clock -max 500 [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0   [get_ports ring_rst_n]
+# Ring reset pin, given a start as rst_n is and bounded with the crossings
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]

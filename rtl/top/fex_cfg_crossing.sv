@@ -10,14 +10,14 @@ module fex_cfg_crossing (
 
   input  logic        clk,
   input  logic        rst_n,
-  output logic [26:0] captured_vector
+  output logic [26:0] captured_vector,
+  output logic        refresh
 );
 
   logic        request;
   logic        request_synced;
   logic        acknowledge;
   logic        acknowledge_synced;
-  logic        refresh;
   logic        refresh_synced;
   logic        write_pending;
   logic        idle;
@@ -68,21 +68,25 @@ module fex_cfg_crossing (
     .data_out (request_synced)
   );
 
-  // The acknowledge is held high through a core reset. A request raised
-  // before the release is then answered without a capture, and the refresh
-  // request follows it, so the first group after the release runs on the
-  // reset values unless the refresh copy has arrived.
+  // The acknowledge is held high through a core reset, so a request raised
+  // before the release is answered without a capture. The refresh request
+  // stays high until a capture after the release, and the pixel intake waits
+  // for it, so the captured vector needs no reset value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge     <= 1'b1;
-      refresh         <= 1'b1;
-      captured_vector <= {12'h100, 15'h0200};
+      acknowledge <= 1'b1;
+      refresh     <= 1'b1;
     end else begin
       acknowledge <= request_synced;
       if (request_synced && !acknowledge) begin
-        captured_vector <= held_vector;
-        refresh         <= 1'b0;
+        refresh <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_synced && !acknowledge) begin
+      captured_vector <= held_vector;
     end
   end
 

@@ -12,6 +12,7 @@ module fex_pixel_dealer (
   input  logic             pix_tlast,
   input  logic             pix_tuser,
   output logic             pix_ready,
+  input  logic             intake_enable,
 
   input  logic [26:0]      config_vector,
 
@@ -32,6 +33,9 @@ module fex_pixel_dealer (
   logic        pin_last;
   logic        pin_user;
   logic        pin_valid;
+  logic        space_ready;
+
+  assign pix_ready = space_ready && intake_enable;
 
   always_ff @(posedge clk) begin
     pin_data <= pix_tdata;
@@ -44,6 +48,20 @@ module fex_pixel_dealer (
       pin_valid <= 1'b0;
     end else begin
       pin_valid <= pix_tvalid && pix_ready;
+    end
+  end
+
+  // Beats before the first group start after a reset are dropped
+  logic seeking;
+  logic pin_keep;
+
+  assign pin_keep = pin_valid && (pin_user || !seeking);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seeking <= 1'b1;
+    end else if (pin_valid && pin_user) begin
+      seeking <= 1'b0;
     end
   end
 
@@ -64,7 +82,7 @@ module fex_pixel_dealer (
 
     fex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pin_valid && write_pointer == 2'(entry)),
+      .enable      (pin_keep && write_pointer == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -81,22 +99,22 @@ module fex_pixel_dealer (
   assign head       = intake_entry[read_pointer];
   assign head_valid = occupancy != 3'd0;
 
-  // Ready counts the beat in the pin flop and the one that may arrive behind it
+  // Space counts the beat in the pin flop and the one that may arrive behind it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       occupancy     <= 3'd0;
-      pix_ready     <= 1'b0;
+      space_ready   <= 1'b0;
     end else begin
-      if (pin_valid) begin
+      if (pin_keep) begin
         write_pointer <= write_pointer + 2'd1;
       end
       if (send) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      occupancy <= occupancy + 3'(pin_valid) - 3'(send);
-      pix_ready <= (occupancy + 3'(pin_valid) + 3'(pix_ready) - 3'(send)) < 3'(DEPTH);
+      occupancy   <= occupancy + 3'(pin_keep) - 3'(send);
+      space_ready <= (occupancy + 3'(pin_keep) + 3'(space_ready) - 3'(send)) < 3'(DEPTH);
     end
   end
 
@@ -145,11 +163,10 @@ module fex_pixel_dealer (
     end
   end
 
-  // The tuser beat takes the captured vector as it stood before this cycle
+  // The tuser beat takes the captured vector as it stood before this cycle.
+  // No reset, since every beat dealt after a reset follows a tuser beat.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active_config <= {12'h100, 15'h0200};
-    end else if (send && head_user) begin
+    if (send && head_user) begin
       active_config <= config_vector;
     end
   end

@@ -1,11 +1,12 @@
 // ============================================================================
-// fex_reset_sync.sv : reset pin synchronizer with registered release
+// fex_reset_sync.sv : reset pin synchronizer with port enable sequencing
 // ============================================================================
 
 module fex_reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
-  output logic reset_n
+  output logic reset_n,
+  output logic port_enable
 );
 
   logic reset_synced_n;
@@ -16,8 +17,13 @@ module fex_reset_sync (
     .data_out (reset_synced_n)
   );
 
+  // The port enable clears on the edge after the synchronizer falls, and the
+  // reset follows one edge later, so no port moves while the logic behind it
+  // enters reset. On release the order turns round and the ports open one
+  // edge after the logic has left reset.
   always_ff @(posedge clk) begin
-    reset_n <= reset_synced_n;
+    reset_n     <= reset_synced_n || port_enable;
+    port_enable <= reset_synced_n && reset_n;
   end
 
 endmodule

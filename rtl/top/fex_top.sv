@@ -34,14 +34,17 @@ module fex_top (
   // ==========================================================================
 
   logic       core_rst_n;
+  logic       core_port_enable;
   logic       ring_reset_n;
+  logic       ring_port_enable;
   logic [3:0] stripe_rst_stage_n;
   logic [3:0] stripe_rst_n;
 
   fex_reset_sync u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
-    .reset_n     (core_rst_n)
+    .reset_n     (core_rst_n),
+    .port_enable (core_port_enable)
   );
 
   // The top's ring logic and the partitions' ring_rst_n ports share this
@@ -52,7 +55,8 @@ module fex_top (
   fex_reset_sync u_ring_reset (
     .clk         (ring_clk),
     .reset_pin_n (ring_rst_n),
-    .reset_n     (ring_reset_n)
+    .reset_n     (ring_reset_n),
+    .port_enable (ring_port_enable)
   );
 
   // Equal depth to every partition, so all four leave reset together
@@ -65,7 +69,8 @@ module fex_top (
   // Pixel intake and dealer
   // ==========================================================================
 
-  logic             pix_ready;
+  logic             intake_enable;
+  logic             config_refresh;
   logic [26:0]      config_vector;
   logic [3:0]       stripe_pix_valid;
   logic [3:0][63:0] stripe_pix_data;
@@ -81,7 +86,8 @@ module fex_top (
     .pix_tvalid    (pix_tvalid),
     .pix_tlast     (pix_tlast),
     .pix_tuser     (pix_tuser),
-    .pix_ready     (pix_ready),
+    .pix_ready     (pix_tready),
+    .intake_enable (intake_enable),
     .config_vector (config_vector),
     .stripe_valid  (stripe_pix_valid),
     .stripe_data   (stripe_pix_data),
@@ -90,9 +96,9 @@ module fex_top (
     .stripe_credit (stripe_pix_credit)
   );
 
-  // Gated with the raw pin because the synchronized reset clears the
-  // driving flop only three edges after the pin falls.
-  assign pix_tready = pix_ready && rst_n;
+  // After a core reset the intake stays closed until the refreshed
+  // configuration has been captured, so no group starts on reset values.
+  assign intake_enable = core_port_enable && !config_refresh;
 
   // ==========================================================================
   // Keypoint links and merge
@@ -169,6 +175,7 @@ module fex_top (
   logic [255:0] low_read_data;
   logic [255:0] high_read_data;
   logic         desc_valid;
+  logic         desc_accept;
   logic [15:0]  desc_count;
 
   fex_normalizer u_normalizer (
@@ -222,12 +229,13 @@ module fex_top (
     .desc_data        (desc_tdata),
     .desc_valid       (desc_valid),
     .desc_last        (desc_tlast),
-    .desc_ready       (desc_tready),
+    .desc_ready       (desc_accept),
     .desc_count       (desc_count)
   );
 
-  // Raw pin gate, as for pix_tready
-  assign desc_tvalid = desc_valid && rst_n;
+  // Output gate
+  assign desc_tvalid = desc_valid && core_port_enable;
+  assign desc_accept = desc_tready && core_port_enable;
 
   // ==========================================================================
   // Register ring
@@ -264,7 +272,8 @@ module fex_top (
     .config_vector   ({height, thresh}),
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .captured_vector (config_vector)
+    .captured_vector (config_vector),
+    .refresh         (config_refresh)
   );
 
   fex_status_crossing #(
@@ -292,8 +301,7 @@ module fex_top (
   end
 
   assign ring_out_data  = ring_stage_data[3];
-  // Raw pin gate, as for pix_tready
-  assign ring_out_valid = ring_stage_valid[3] && ring_rst_n;
+  assign ring_out_valid = ring_stage_valid[3] && ring_port_enable;
 
   // ==========================================================================
   // Partitions
