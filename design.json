@@ -83,7 +83,8 @@
    "+test=config",
    "+test=row_turns",
    "+test=mixed21",
-   "+test=edges"
+   "+test=edges",
+   "+test=group_turn"
   ]
  },
  "spec": "doc/specification.rst",

@@ -301,6 +301,41 @@ def pixel_beats(group):
     return beats
 
 
+def intake_groups(beats, settings):
+    """Groups formed from the beats sent after a reset, one (height, thresh) each.
+
+    Beats ahead of the first with user set belong to a group that the reset
+    cut, and are dropped.
+    """
+    groups = []
+    stripes = None
+    row = 0
+    index = 0
+    for data, last, user in beats:
+        if user:
+            assert not groups or row == groups[-1].height, (len(groups), row)
+            height, thresh = settings[len(groups)]
+            stripes = [np.zeros((height, STRIPE_WIDTH), dtype=np.int64) for _ in range(STRIPES)]
+            groups.append(Group(stripes, height, thresh))
+            row = 0
+            index = 0
+        if stripes is None:
+            continue
+
+        word = index // STRIPES
+        pixels = list(data.to_bytes(8, "little"))
+        stripes[index % STRIPES][row, 8 * word:8 * word + 8] = pixels
+        if last:
+            row += 1
+            index = 0
+        else:
+            index += 1
+
+    assert len(groups) == len(settings), (len(groups), len(settings))
+    assert not groups or row == groups[-1].height, (len(groups), row)
+    return groups
+
+
 # ============================================================================
 # Report times
 # ============================================================================

@@ -18,6 +18,7 @@ RUNS = [
     "+test=row_turns",
     "+test=mixed21",
     "+test=edges",
+    "+test=group_turn",
 ]
 
 BENCH_FILES = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/fex_tb.sv"]

@@ -25,6 +25,10 @@ module fex_tb;
   localparam int    RING_FIRST      = 32'h20;
   localparam int    SWEEP           = 32'h40;
   localparam int    ADDRESS_SCAN    = 32'h80;
+  localparam int    KEEP_STREAM     = 32'h100;
+  localparam int    TURN_HOLD       = 32'h200;
+  localparam int    DESC_WAIT       = 32'h400;
+  localparam int    DRAIN           = 32'h800;
 
   localparam real   RING_PERIOD_NS  = 4.0;
   localparam real   RING_PHASE_NS   = 1.37;
@@ -57,8 +61,10 @@ module fex_tb;
   localparam int    DRAIN_CYCLES    = 400;
   localparam int    SEGMENT_LIMIT   = 32;
 
+  // Every response passes the six registers from bank address to wx and wy,
+  // and none may take longer
+  localparam int    BANK_PIPELINE    = 6;
   localparam int    BANK_LATENCY_MAX = 6;
-  localparam int    FRAME_LANES      = 5;
   localparam int    READY_STEPS      = 10;
   localparam int    READY_REPEAT     = 23;
 
@@ -69,6 +75,24 @@ module fex_tb;
   localparam int    CHOICE_OPEN     = 0;
   localparam int    CHOICE_FLOOR    = 1;
   localparam int    CHOICE_NEXT     = 2;
+
+  // Reset pins move this fraction of a period after a rising edge
+  localparam real   PIN_OFFSET      = 0.3;
+
+  // A stream port may stay open for two synchronizer edges and the edge of
+  // its port-enable flop after its reset pin falls
+  localparam int    CLOSE_EDGES     = 3;
+
+  // A refresh needs the ring's reset synchronizer and its request flop
+  // behind it, so pix_tready stays low until this ring edge after ring_rst_n
+  // rises
+  localparam int    REFRESH_RING_EDGES = 3;
+  localparam int    REFRESH_CYCLES     = 64;
+
+  localparam int    RESET_CYCLES      = 12;
+  localparam int    RING_RESET_CYCLES = 10;
+  localparam int    TURN_ROWS         = 3;
+  localparam int    FLIGHT_PACKETS    = 8;
 
   // Deadline forecast, in cycles at one pixel per cycle and partition
   localparam int    ROW_CYCLES      = 256;
@@ -244,46 +268,83 @@ module fex_tb;
   // ==========================================================================
 
   longint cycle = 0;
+  int     core_low_edges     = 0;
+  int     ring_low_edges     = 0;
   int     core_release_edges = 99;
   int     ring_release_edges = 99;
+  bit     refresh_wait       = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      if (pix_tready !== 1'b0) fail("pix_tready not low while rst_n is low");
-      if (desc_tvalid !== 1'b0) fail("desc_tvalid not low while rst_n is low");
+      if (core_low_edges < 99) core_low_edges++;
+      if (core_low_edges > CLOSE_EDGES) begin
+        if (pix_tready !== 1'b0) fail($sformatf("pix_tready open %0d edges after rst_n fell", core_low_edges));
+        if (desc_tvalid !== 1'b0) fail($sformatf("desc_tvalid open %0d edges after rst_n fell", core_low_edges));
+      end
       core_release_edges = 0;
+      refresh_wait = 1'b1;
     end else begin
+      core_low_edges = 0;
       if (core_release_edges < 2) begin
         if (pix_tready !== 1'b0) fail("pix_tready high within two edges of the rst_n release");
         if (desc_tvalid !== 1'b0) fail("desc_tvalid high within two edges of the rst_n release");
       end
       if (core_release_edges < 99) core_release_edges++;
       if ($isunknown(pix_tready) || $isunknown(desc_tvalid)) fail("stream control output unknown after reset");
+
+      // The first opening after a core reset needs a refresh from a running ring
+      if (refresh_wait && pix_tready === 1'b1) begin
+        if (ring_release_edges < REFRESH_RING_EDGES)
+          fail($sformatf("pix_tready opened after a core reset %0d ring edges after ring_rst_n rose (%s)",
+                         ring_release_edges, ring_rst_n ? "ring running" : "ring in reset"));
+        refresh_wait = 1'b0;
+      end
     end
-  end
-
-  // pix_tready comes from a flip-flop gated by rst_n, so it moves only at a
-  // clock edge or when rst_n is low
-  realtime clk_edge_time   = -1.0;
-  bit      ready_watch     = 1'b0;
-
-  always @(posedge clk) clk_edge_time = $realtime;
-
-  always @(pix_tready) begin
-    if (ready_watch && rst_n === 1'b1 && $realtime != clk_edge_time)
-      fail($sformatf("pix_tready moved to %b between clock edges, pix_tvalid %b", pix_tready, pix_tvalid));
   end
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      if (ring_out_valid !== 1'b0) fail("ring_out_valid not low while ring_rst_n is low");
+      if (ring_low_edges < 99) ring_low_edges++;
+      if (ring_low_edges > CLOSE_EDGES && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid open %0d edges after ring_rst_n fell", ring_low_edges));
       ring_release_edges = 0;
     end else begin
+      ring_low_edges = 0;
       if (ring_release_edges < 2 && ring_out_valid !== 1'b0) fail("ring_out_valid high within two edges of the ring_rst_n release");
       if (ring_release_edges < 99) ring_release_edges++;
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown after reset");
     end
+  end
+
+  // ==========================================================================
+  // Stream port timing
+  // ==========================================================================
+
+  // Each stream control port moves only on a rising edge of its own clock,
+  // whatever the reset pins do
+  realtime clk_rise_time  = -1.0;
+  realtime ring_rise_time = -1.0;
+
+  always @(posedge clk)      clk_rise_time  = $realtime;
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+
+  always @(pix_tready) begin
+    if ($realtime > 0.0 && $realtime != clk_rise_time)
+      fail($sformatf("pix_tready moved to %b %0.3f ns after a clk edge, rst_n %b", pix_tready,
+                     $realtime - clk_rise_time, rst_n));
+  end
+
+  always @(desc_tvalid) begin
+    if ($realtime > 0.0 && $realtime != clk_rise_time)
+      fail($sformatf("desc_tvalid moved to %b %0.3f ns after a clk edge, rst_n %b", desc_tvalid,
+                     $realtime - clk_rise_time, rst_n));
+  end
+
+  always @(ring_out_valid) begin
+    if ($realtime > 0.0 && $realtime != ring_rise_time)
+      fail($sformatf("ring_out_valid moved to %b %0.3f ns after a ring_clk edge, ring_rst_n %b", ring_out_valid,
+                     $realtime - ring_rise_time, ring_rst_n));
   end
 
   // ==========================================================================
@@ -326,7 +387,6 @@ module fex_tb;
 
   always @(posedge clk) begin
     if (valid_drive && pix_tready) begin
-      if (!rst_n) fail("pixel beat accepted while rst_n is low");
       if (!active) fail("pixel beat accepted with no group active");
       if (first_beat_cycle >= 0) stream_lag = cycle - first_beat_cycle - 2 * pixel_beats;
       if (stream_lag >= LAG_CYCLES && first_lag_cycle < 0) begin
@@ -439,6 +499,7 @@ module fex_tb;
   bit           waiting        = 1'b0;
   logic [127:0] waiting_data;
   logic         waiting_last;
+  longint       held_cycles    = 0;
 
   function automatic string header_text(logic [63:0] header);
     return $sformatf("x %0d y %0d stripe %0d size %0d lap %0d resp %0d group %0d",
@@ -564,6 +625,7 @@ module fex_tb;
       end
 
       waiting      = desc_tvalid && !desc_tready;
+      if (waiting) held_cycles++;
       waiting_data = desc_tdata;
       waiting_last = desc_tlast;
     end
@@ -773,12 +835,12 @@ module fex_tb;
       end else begin
         if (status[j + 1][REG_KPT_CYCLES] < 400 / lanes)
           fail($sformatf("KPT_CYCLES of partition %0d reads %0d, below 400 / LANES", j, status[j + 1][REG_KPT_CYCLES]));
-        if (status[j + 1][REG_BANK_LATENCY] == 0 || status[j + 1][REG_BANK_LATENCY] > BANK_LATENCY_MAX)
-          fail($sformatf("BANK_LATENCY of partition %0d reads %0d after %0d keypoints, expected 1 to %0d",
+        if (status[j + 1][REG_BANK_LATENCY] < BANK_PIPELINE)
+          fail($sformatf("BANK_LATENCY of partition %0d reads %0d after %0d keypoints, below the %0d registers of the path",
+                         j, status[j + 1][REG_BANK_LATENCY], since_reset[j], BANK_PIPELINE));
+        else if (status[j + 1][REG_BANK_LATENCY] > BANK_LATENCY_MAX)
+          fail($sformatf("BANK_LATENCY of partition %0d reads %0d after %0d keypoints, above the limit of %0d",
                          j, status[j + 1][REG_BANK_LATENCY], since_reset[j], BANK_LATENCY_MAX));
-        else if (lanes == FRAME_LANES && status[j + 1][REG_BANK_LATENCY] != BANK_LATENCY_MAX)
-          fail($sformatf("BANK_LATENCY of partition %0d reads %0d with %0d lanes, where every latency is %0d",
-                         j, status[j + 1][REG_BANK_LATENCY], lanes, BANK_LATENCY_MAX));
         if (status[j + 1][REG_QUEUE_PEAK] == 0)
           fail($sformatf("QUEUE_PEAK of partition %0d reads 0 after %0d keypoints", j, since_reset[j]));
       end
@@ -873,50 +935,126 @@ module fex_tb;
   // Resets
   // ==========================================================================
 
+  // Pins move a fraction of a period after a rising edge, never on one
+  task automatic core_pin(logic level);
+    @(posedge clk);
+    #(PIN_OFFSET * period_ns);
+    rst_n = level;
+  endtask
+
+  task automatic ring_pin(logic level);
+    @(posedge ring_clk);
+    #(PIN_OFFSET * RING_PERIOD_NS);
+    ring_rst_n = level;
+  endtask
+
+  // The ring leaves reset first, so that the core's refresh finds it running
   task automatic reset_both();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (20) @(posedge ring_clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    ring_pin(1'b1);
+    repeat (REFRESH_RING_EDGES) @(posedge ring_clk);
+    core_pin(1'b1);
     repeat (100) @(posedge clk);
   endtask
 
-  // The partition counters are cleared with the core, the configuration is kept
-  task automatic core_reset(bit immediate, int next_group);
-    int wait_cycles;
-    @(negedge clk);
-    abort_stream = 1'b1;
-    if (immediate) pending_group.push_back(next_group);
+  // A core reset clears the partition counters and keeps the configuration.
+  // The pin falls while pix_tready is high, with DESC_WAIT while a descriptor
+  // waits at the output, and with DRAIN once the segment's descriptors are
+  // all out. With KEEP_STREAM it falls in the middle of the event row and the
+  // source sends the rest of the group and then the next. A next group marked
+  // IMMEDIATE is offered from the cycles of the reset on, and the registers
+  // are written to its values while the core is in reset, so that the copy
+  // from before the reset is stale. With RING_RESET the ring pin falls during
+  // the core reset and rises well after it.
+  task automatic core_reset(int group);
+    int     flags;
+    int     next_group;
+    bit     immediate;
+    bit     keep;
+    bit     with_ring;
+    bit     desc_wait;
+    int     limit;
+    longint start;
+
+    flags      = group_flags(group);
+    next_group = group + 1;
+    immediate  = next_group < group_count && (group_flags(next_group) & IMMEDIATE) != 0;
+    keep       = (flags & KEEP_STREAM) != 0;
+    with_ring  = (flags & RING_RESET) != 0;
+    desc_wait  = (flags & DESC_WAIT) != 0;
+
+    if (keep) wait_beat(group, group_event(group) * BEATS_PER_ROW + BEATS_PER_ROW / 2);
+    if ((flags & DRAIN) != 0) wait_descriptors(8 * ROW_CYCLES);
+
+    // Drop point
+    hold_output = desc_wait;
+    limit = desc_wait ? 3 * ROW_CYCLES : 64;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(PIN_OFFSET * period_ns);
+    end while (!(pix_tready === 1'b1 && (desc_tvalid === 1'b1 || !desc_wait)) && cycle - start < limit);
+    if (desc_wait && desc_tvalid !== 1'b1) fail("no descriptor waiting at the output for the core reset");
+    else if (pix_tready !== 1'b1) fail("pix_tready low at every edge before the core reset");
+    $display("core reset: rst_n falls in row %0d of group %0d, pix_tready %b desc_tvalid %b", active_pos / BEATS_PER_ROW,
+             active_group, pix_tready, desc_tvalid);
     rst_n = 1'b0;
+
+    if (keep && next_group < group_count) pending_group.push_back(next_group);
+    if (!keep) abort_stream = 1'b1;
     segment++;
     for (int j = 0; j < 4; j++) begin
       received[j] = 0;
       since_reset[j] = 0;
       expect_pos[j] = 0;
     end
-    repeat (12) @(negedge clk);
-    first_after_reset = -1;
-    release_cycle = cycle;
-    rst_n = 1'b1;
-    core_thresh = THRESH_RESET;
-    core_height = HEIGHT_RESET;
 
-    if (immediate) begin
-      wait_cycles = 0;
-      while (first_after_reset < 0 && wait_cycles < 50) begin
-        @(posedge clk);
-        wait_cycles++;
-      end
-      if (first_after_reset < 0) fail("no pixel beat accepted within 50 cycles of the core reset release");
-      else if (first_after_reset - release_cycle > 8)
-        fail($sformatf("first pixel beat accepted %0d cycles after the core reset release", first_after_reset - release_cycle));
-      else $display("core reset: first beat accepted %0d cycles after the release", first_after_reset - release_cycle);
+    // The ports may take a beat in the first edges, so the next group waits
+    repeat (CLOSE_EDGES + 1) @(posedge clk);
+    if (immediate) pending_group.push_back(next_group);
+    if (with_ring) begin
+      ring_pin(1'b0);
+      ring_tx.delete();
+      ring_thresh = THRESH_RESET;
+      ring_height = HEIGHT_RESET;
+    end else if (immediate) begin
+      configure(next_group);
     end
 
-    // Configuration kept through the core reset
+    repeat (RESET_CYCLES) @(posedge clk);
+    core_pin(1'b1);
+    first_after_reset = -1;
+    release_cycle = cycle;
+    hold_output = 1'b0;
+
+    // No ring byte is sent before the node takes bytes again
+    if (with_ring) begin
+      repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+      ring_pin(1'b1);
+      start = cycle;
+      repeat (2 * REFRESH_RING_EDGES) @(posedge ring_clk);
+      ring_rx.delete();
+    end
+
+    // The core runs on the registers as they stand, once the refresh is in
+    core_thresh = ring_thresh;
+    core_height = ring_height;
+
+    if (immediate) begin
+      if (!with_ring) start = cycle;
+      while (first_after_reset < 0 && cycle - start < REFRESH_CYCLES) @(posedge clk);
+      if (first_after_reset < 0)
+        fail($sformatf("no pixel beat accepted within %0d cycles of the last reset release", REFRESH_CYCLES));
+      else if (with_ring)
+        $display("core reset: first beat accepted %0d cycles after rst_n rose, %0d after ring_rst_n rose",
+                 first_after_reset - release_cycle, first_after_reset - start);
+      else
+        $display("core reset: first beat accepted %0d cycles after rst_n rose", first_after_reset - release_cycle);
+    end
+
+    // Configuration as the ring holds it
     ring_add(OP_READ, 0, REG_THRESH, 16'h0000);
     ring_add(OP_READ, 0, REG_HEIGHT, 16'h0000);
     ring_flush();
@@ -934,11 +1072,36 @@ module fex_tb;
     end
   endtask
 
-  // The ring registers return to reset values, the core keeps its copy
+  // The ring registers return to reset values, the core keeps its copy and
+  // the pixel stream runs on. The pin falls while replies leave the ring.
   task automatic ring_reset(bit first_cycle);
-    @(negedge ring_clk);
+    logic [31:0] bytes;
+    longint      beats_before;
+    int          reset_beats;
+    int          waited;
+
+    bytes = packet(OP_READ, 3'd4, REG_LANES, 16'h0000);
+    repeat (FLIGHT_PACKETS) begin
+      for (int b = 0; b < 4; b++) ring_tx.push_back({1'b0, 1'b0, bytes[8 * b +: 8]});
+    end
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      #(PIN_OFFSET * RING_PERIOD_NS);
+      waited++;
+    end while (ring_out_valid !== 1'b1 && waited < 200);
+    if (ring_out_valid !== 1'b1) fail("no ring reply leaving the ring for the ring reset");
     ring_rst_n = 1'b0;
-    repeat (9) @(negedge ring_clk);
+    ring_tx.delete();
+
+    // Pixels keep at least half their pace once the reset has crossed
+    repeat (3) @(negedge ring_clk);
+    beats_before = pixel_beats;
+    repeat (6) @(negedge ring_clk);
+    reset_beats = int'(pixel_beats - beats_before);
+    if (reset_beats < 6 * int'(RING_PERIOD_NS / period_ns) / 4)
+      fail($sformatf("%0d pixel beats taken in six ring cycles of a ring reset alone", reset_beats));
+    ring_rx.delete();
     ring_thresh = THRESH_RESET;
     ring_height = HEIGHT_RESET;
 
@@ -964,7 +1127,8 @@ module fex_tb;
         ring_flush();
       end
     join
-    $display("ring reset: THRESH %04h HEIGHT %04h read back", ring_reply[1], ring_reply[0]);
+    $display("ring reset: %0d pixel beats in six ring cycles of the reset, THRESH %04h HEIGHT %04h read back",
+             reset_beats, ring_reply[1], ring_reply[0]);
   endtask
 
   // ==========================================================================
@@ -1050,16 +1214,43 @@ module fex_tb;
     return group == 0 || (group_flags(group - 1) & CORE_RESET) != 0;
   endfunction
 
-  task automatic wait_row(int group, int row);
+  task automatic wait_beat(int group, int beat);
     longint start;
     start = cycle;
-    while (!(active_group > group || (active_group == group && active_pos >= row * BEATS_PER_ROW))) begin
+    while (!(active_group > group || (active_group == group && active_pos >= beat))) begin
       @(posedge clk);
       if (cycle - start > PROGRESS_CYCLES) begin
-        fail($sformatf("stream stuck before row %0d of group %0d", row, group));
+        fail($sformatf("stream stuck before row %0d of group %0d", beat / BEATS_PER_ROW, group));
         return;
       end
     end
+  endtask
+
+  task automatic wait_row(int group, int row);
+    wait_beat(group, row * BEATS_PER_ROW);
+  endtask
+
+  // desc_tready stays low from the event row to row TURN_ROWS of the next
+  // group, while the pixels keep their pace
+  task automatic hold_across_turn(int group);
+    longint start;
+    longint held_before;
+    int     rows;
+    if (group + 1 >= group_count) begin
+      fail("no group after the turn under back-pressure");
+      return;
+    end
+    rows = group_height(group) - group_event(group) + TURN_ROWS;
+    hold_output = 1'b1;
+    start = cycle;
+    held_before = held_cycles;
+    wait_row(group + 1, TURN_ROWS);
+    hold_output = 1'b0;
+    $display("turn: desc_tready low for %0d cycles into row %0d of group %0d, a descriptor waited in %0d of them",
+             cycle - start, TURN_ROWS, group + 1, held_cycles - held_before);
+    if (held_cycles == held_before) fail("no descriptor waited while desc_tready was low across the group turn");
+    if (cycle - start > (rows + 1) * ROW_CYCLES)
+      fail($sformatf("pixel stream took %0d cycles for %0d rows across the group turn", cycle - start, rows));
   endtask
 
   task automatic wait_stream_done();
@@ -1086,23 +1277,17 @@ module fex_tb;
       flags  = group_flags(group);
       event_row = group_event(group);
 
-      // A group offered at once after a core reset runs on the reset values
+      // A group sent at once after a core reset runs on the registers as they stand
       if (starts_segment(group)) begin
-        if ((flags & IMMEDIATE) != 0) begin
+        if ((flags & IMMEDIATE) != 0 || (group > 0 && (group_flags(group - 1) & KEEP_STREAM) != 0)) begin
           if (group == 0) fail("case starts with a group that follows a core reset");
           check_group_config(group);
         end else begin
-          if (group > 0) begin
-            core_thresh = ring_thresh;
-            core_height = ring_height;
-          end
           configure(group);
           repeat (SETTLE_CYCLES) @(posedge clk);
           check_group_config(group);
           pending_group.push_back(group);
         end
-        core_thresh = ring_thresh;
-        core_height = ring_height;
       end else begin
         check_group_config(group);
       end
@@ -1110,23 +1295,23 @@ module fex_tb;
       wait_row(group, 0);
       if (group + 1 < group_count && (flags & CORE_RESET) == 0) pending_group.push_back(group + 1);
 
-      event_done = (flags & (CORE_RESET | RING_RESET | HOLD | RING_TRAFFIC | ADDRESS_SCAN)) == 0;
+      event_done = (flags & (CORE_RESET | RING_RESET | HOLD | RING_TRAFFIC | ADDRESS_SCAN | TURN_HOLD)) == 0;
       next_configured = !(group + 1 < group_count && (flags & CORE_RESET) == 0);
 
       for (int step = 0; step < 2; step++) begin
         if (!event_done && (next_configured || event_row <= height / 2)) begin
           wait_row(group, event_row);
           $display("event: group %0d row %0d flags %02h at cycle %0d", group, event_row, flags, cycle);
-          if ((flags & RING_RESET) != 0) ring_reset((flags & RING_FIRST) != 0);
+          if ((flags & (RING_RESET | CORE_RESET)) == RING_RESET) ring_reset((flags & RING_FIRST) != 0);
           if ((flags & HOLD) != 0) hold_until_stopped();
+          if ((flags & TURN_HOLD) != 0) hold_across_turn(group);
           if ((flags & ADDRESS_SCAN) != 0) ring_address_scan();
           if ((flags & RING_TRAFFIC) != 0) begin
             ring_exercise();
             read_status();
             check_lanes();
           end
-          if ((flags & CORE_RESET) != 0)
-            core_reset(group + 1 < group_count && (group_flags(group + 1) & IMMEDIATE) != 0, group + 1);
+          if ((flags & CORE_RESET) != 0) core_reset(group);
           event_done = 1'b1;
         end else if (!next_configured) begin
           wait_row(group, height / 2);
@@ -1233,7 +1418,7 @@ module fex_tb;
     wait_stream_done();
   endtask
 
-  task automatic wait_descriptors();
+  task automatic wait_descriptors(int patience);
     int     missing;
     longint last_progress;
     last_progress = cycle;
@@ -1243,7 +1428,7 @@ module fex_tb;
       if (missing <= 0) break;
       @(posedge clk);
       if (last_desc_cycle > last_progress) last_progress = last_desc_cycle;
-      if (cycle - last_progress > 50000) begin
+      if (cycle - last_progress > patience) begin
         for (int j = 0; j < 4; j++)
           fail($sformatf("stripe %0d: %0d received in segment %0d, %0d more expected",
                          j, received[j], segment, missing_descriptors(j)));
@@ -1392,7 +1577,6 @@ module fex_tb;
     endcase
 
     reset_both();
-    ready_watch = 1'b1;
     check_reset_status();
 
     if (test_name == "row_turns") begin
@@ -1402,7 +1586,7 @@ module fex_tb;
 
     if ((group_flags(0) & SWEEP) != 0) run_sweep();
     else run_groups();
-    wait_descriptors();
+    wait_descriptors(50000);
     check_idle_status();
     check_status_settled();
 
