@@ -52,6 +52,7 @@ module fex_four_state_tb;
   integer       errors = 0;
   integer       beat = 0;
   integer       cycle = 0;
+  integer       ring_cycle = 0;
 
   fex_top dut (
     .clk (clk), .rst_n (rst_n), .ring_clk (ring_clk), .ring_rst_n (ring_rst_n),
@@ -88,10 +89,13 @@ module fex_four_state_tb;
     end
   end
 
+  // Each reset is held for eight cycles of its own clock before its
+  // outputs are judged.
   always @(posedge ring_clk) begin
-    if (cycle > 8 && unknown(ring_out_valid)) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_cycle > 8 && unknown(ring_out_valid)) begin
       errors = errors + 1;
-      if (errors < 10) $display("FOUR STATE FAIL cycle %0d ring_out_valid %b", cycle, ring_out_valid);
+      if (errors < 10) $display("FOUR STATE FAIL ring cycle %0d ring_out_valid %b", ring_cycle, ring_out_valid);
     end
   end
 
