@@ -10,6 +10,7 @@
   "rtl/stripe/fex_detector.sv",
   "rtl/stripe/fex_detector_size.sv",
   "rtl/stripe/fex_frame_control.sv",
+  "rtl/stripe/fex_haar_buffer.sv",
   "rtl/stripe/fex_haar_lane.sv",
   "rtl/stripe/fex_integral_buffer.sv",
   "rtl/stripe/fex_integral_generator.sv",

@@ -124,7 +124,7 @@ copies until the next refresh.
    0x01     KPT_COUNT       RO      0x0000    keypoints sent on the link, modulo 2^16
    0x02     KPT_CYCLES      RO      0x0000    cycles from the first to the last sample of
                                               the last keypoint, both counted
-   0x03     BANK_LATENCY    RO      0x0000    longest bank address to weighted response
+   0x03     BANK_LATENCY    RO      0x0000    longest bank address to Haar response
                                               latency seen, in cycles
    0x04     STALL_CYCLES    RO      0x0000    frames in which the queue, a queued keypoint's
                                               deadline or the active keypoint's guard held a

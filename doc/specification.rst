@@ -380,6 +380,25 @@ P(j0, i0)) mod 2^16, the half-box sums of one sample are
 Each half box holds 2 s^2 pixels (at most 18), so the sums are exact and dx
 and dy lie within +-4590.
 
+The lattice store holds lattice rows v to v + 2 while sample row v is formed.
+Neighbouring samples share lattice points, so the array first forms two
+column differences for each lattice column i
+
+::
+
+    rise(i) = P(v+2, i) - P(v, i),   bend(i) = P(v+2, i) - 2 P(v+1, i) + P(v, i)
+
+    dx = rise(u) - 2 rise(u+1) + rise(u+2),   dy = bend(u+2) - bend(u)
+
+all modulo 2^14, which is exact for values within +-4590. A sample row is
+formed in three passes. Pass p forms samples 7p to 7p + 6 (14 to 19 in pass
+2) from lattice columns 7p to 7p + 8, and pass 0 takes lattice row v + 2
+straight from the rotated word while the lattice store loads it. Rows 0 and
+1 of a keypoint enter the lattice store from the prefetch rows one cycle
+before it loads the keypoint's first row tile. The Haar response of a sample is the
+register into which its pass loads dx and dy, a lane register or a hold or
+queue register of the Haar buffer.
+
 9.3 Gaussian weights
 --------------------
 
@@ -416,32 +435,56 @@ over the 25 samples of subregion q. Each value fits a 20-bit signed number.
 9.5 Throughput and latency
 --------------------------
 
-The sampling array has LANES lanes, each forming one weighted sample per
-cycle, so a keypoint takes 400 / LANES cycles. LANES may be 4, 5 or 8, because
-400 / LANES must be a whole number of at least 48 cycles, the fetch time of
-the largest lattice. The design uses LANES = 5 (section 9.6).
+The weighting array has LANES lanes, each weighing one sample per cycle, so a
+keypoint takes 400 / LANES cycles. LANES may be 4, 5 or 8, because 400 /
+LANES must be a whole number of at least 48 cycles, the fetch time of the
+largest lattice. The design uses LANES = 5 (section 9.6).
 
-From a bank address to the weighted Haar response that uses the word takes at
-most six cycles: the address is registered into the bank in cycle 0, the
-rotated word is registered in cycle 1, the lattice store in cycle 2, the box
-sums in cycle 3, dx and dy in cycle 4 and wx and wy in cycle 5. The latency
-is counted from the address of the newest lattice row that a response needs,
-to the first weighted response that needs it. All 20 samples of sample row v
-have lattice row v + 2 as their newest row, and LANES of them are formed in a
-cycle, so the last sample of a row follows its first by 20 / LANES - 1
-cycles. That spread is set by the lane count and is not part of the latency.
+From a bank address to a Haar response that uses the word takes at most six
+cycles. The latency is counted for every response of every sample row, from
+the address cycle of the tile that carries the newest lattice word the
+response needs to the cycle its Haar response register loads, both cycles
+counted. For every sample of row v that tile is the row tile of lattice row
+v + 2, since rows v and v + 1 and the spill words are read before it.
+
+.. table:: Sample row pipeline
+
+   =====  ================================================================
+   Cycle  Registers loaded
+   =====  ================================================================
+   0      bank address of the row tile of lattice row v + 2
+   1      rotated word
+   2      lattice store, rise and bend of pass 0 (columns 0 to 8)
+   3      dx and dy of samples 0 to 6, rise and bend of pass 1 (columns 7
+          to 15)
+   4      dx and dy of samples 7 to 13, rise and bend of pass 2 (columns 14
+          to 21)
+   5      dx and dy of samples 14 to 19
+   =====  ================================================================
+
+Every response therefore takes four to six cycles, and BANK_LATENCY reads 6
+once a sample row has been formed. Lane k weighs sample 5c + k in cycle 4 + c
+(c = 0 to 3), and the weighted responses are not part of the latency.
 
 9.6 Lane count
 --------------
 
 With LANES = 5 a sample row takes exactly one four-cycle frame, so the row
-tile of lattice row v + 2 is read in the same phase of every frame and its
-first sample is formed six cycles after its address. Rows 0 and 1 of the next
-keypoint and the spill tiles use the other descriptor slot of each frame. With
-LANES = 4 or 8 a sample row takes 5 or 2.5 cycles, which drifts against the
-frame, and some rows would wait up to two cycles for a slot. A keypoint takes
-80 cycles, well within the 143 cycles per keypoint of the stall-free density
-of seven per thousand pixels.
+tile of lattice row v + 2 is read in the same phase of every frame. Rows 0
+and 1 of the next keypoint and the spill tiles use the other descriptor slot
+of each frame. The lane registers load samples 0 to 4 in cycle 3, 5 to 9 in
+cycle 4, 10 to 14 in cycle 5 and 15 to 19 in cycle 6. Samples 5 and 6, 10 to
+13 and 15 to 19 wait one cycle in the hold and queue registers, and the next
+sample row loads the lane registers from cycle 7 at the earliest.
+
+With LANES = 4 or 8 a sample row takes 5 or 2.5 cycles, which drifts against
+the frame, and some rows would wait up to two cycles for a slot. A keypoint
+takes 80 cycles, well within the 143 cycles per keypoint of the stall-free
+density of seven per thousand pixels.
+
+Three passes of seven samples need about a third of the adders that a whole
+row at once would need. Pass 0 starts from the rotated word rather than the
+lattice store, which keeps the last pass within six cycles.
 
 10. Keypoint Link
 =================

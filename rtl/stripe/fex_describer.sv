@@ -100,7 +100,7 @@ module fex_describer #(
 
   logic [5:0]  store_count;
   logic        load_window;
-  logic        load_start;
+  logic        load_first_rows;
   logic        load_prefetch_first;
   logic        load_prefetch_second;
   logic        load_spill_low;
@@ -135,7 +135,7 @@ module fex_describer #(
     .tile_spill           (tile_spill),
     .tile_rdata_valid     (tile_rdata_valid),
     .load_window          (load_window),
-    .load_start           (load_start),
+    .load_first_rows      (load_first_rows),
     .load_prefetch_first  (load_prefetch_first),
     .load_prefetch_second (load_prefetch_second),
     .load_spill_low       (load_spill_low),
@@ -154,16 +154,16 @@ module fex_describer #(
   // Lattice store
   // --------------------------------------------------------------------------
 
-  logic [3:0]  column_select;
-  logic [13:0] rise [7];
-  logic [13:0] bend [7];
+  logic [1:0]  box_pass;
+  logic [13:0] rise [9];
+  logic [13:0] bend [9];
 
   fex_lattice_store u_store (
     .clk                  (clk),
     .scan_en              (scan_en),
     .tile_rdata           (tile_rdata),
     .load_window          (load_window),
-    .load_start           (load_start),
+    .load_first_rows      (load_first_rows),
     .load_prefetch_first  (load_prefetch_first),
     .load_prefetch_second (load_prefetch_second),
     .load_spill_low       (load_spill_low),
@@ -173,7 +173,7 @@ module fex_describer #(
     .load_first_zero      (load_first_zero),
     .load_slot            (load_slot),
     .load_row_spill       (load_row_spill),
-    .column_select        (column_select),
+    .box_pass             (box_pass),
     .rise                 (rise),
     .bend                 (bend)
   );
@@ -182,6 +182,7 @@ module fex_describer #(
   // Sample control
   // --------------------------------------------------------------------------
 
+  logic [3:0] haar_select;
   logic [4:0] weight_row;
   logic [1:0] weight_column;
   logic       response_valid;
@@ -195,7 +196,8 @@ module fex_describer #(
     .load_row          (load_row),
     .load_stamp        (load_stamp),
     .stamp_now         (stamp_now),
-    .column_select     (column_select),
+    .box_pass          (box_pass),
+    .haar_select       (haar_select),
     .weight_row        (weight_row),
     .weight_column     (weight_column),
     .response_valid    (response_valid),
@@ -206,23 +208,33 @@ module fex_describer #(
   );
 
   // --------------------------------------------------------------------------
-  // Haar lanes
+  // Haar buffer and lanes
   // --------------------------------------------------------------------------
 
-  // In sample cycle c lane k forms sample u = 5 c + k of the current row
+  logic signed [13:0] haar_x     [LANES];
+  logic signed [13:0] haar_y     [LANES];
   logic signed [15:0] response_x [LANES];
   logic signed [15:0] response_y [LANES];
+
+  fex_haar_buffer #(
+    .LANES (LANES)
+  ) u_haar_buffer (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .rise        (rise),
+    .bend        (bend),
+    .haar_select (haar_select),
+    .haar_x      (haar_x),
+    .haar_y      (haar_y)
+  );
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     fex_haar_lane #(
       .LANE (k)
     ) u_lane (
       .clk           (clk),
-      .rise_left     (rise[k]),
-      .rise_middle   (rise[k+1]),
-      .rise_right    (rise[k+2]),
-      .bend_left     (bend[k]),
-      .bend_right    (bend[k+2]),
+      .haar_x        (haar_x[k]),
+      .haar_y        (haar_y[k]),
       .weight_row    (weight_row),
       .weight_column (weight_column),
       .response_x    (response_x[k]),

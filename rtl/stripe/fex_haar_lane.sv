@@ -6,11 +6,8 @@ module fex_haar_lane #(
   parameter int LANE = 0
 ) (
   input  logic               clk,
-  input  logic [13:0]        rise_left,
-  input  logic [13:0]        rise_middle,
-  input  logic [13:0]        rise_right,
-  input  logic [13:0]        bend_left,
-  input  logic [13:0]        bend_right,
+  input  logic signed [13:0] haar_x,
+  input  logic signed [13:0] haar_y,
   input  logic [4:0]         weight_row,
   input  logic [1:0]         weight_column,
   output logic signed [15:0] response_x,
@@ -33,16 +30,14 @@ module fex_haar_lane #(
   endfunction
 
   // --------------------------------------------------------------------------
-  // Haar responses and weight
+  // Weight
   // --------------------------------------------------------------------------
 
-  // The lane forms sample u = 5 c + LANE. The weight is symmetric in the
+  // The lane weighs sample u = 5 c + LANE. The weight is symmetric in the
   // sample row, so the table is indexed by the row folded to 0 to 9.
-  logic [3:0]         folded_row;
-  logic [7:0]         weight_entry;
-  logic signed [13:0] haar_x;
-  logic signed [13:0] haar_y;
-  logic [7:0]         weight;
+  logic [3:0] folded_row;
+  logic [7:0] weight_entry;
+  logic [7:0] weight;
 
   assign folded_row = (weight_row < 5'd10) ? weight_row[3:0] : 4'(5'd19 - weight_row);
 
@@ -58,8 +53,6 @@ module fex_haar_lane #(
   end
 
   always_ff @(posedge clk) begin
-    haar_x <= rise_left - (rise_middle << 1) + rise_right;
-    haar_y <= bend_right - bend_left;
     weight <= weight_entry;
   end
 

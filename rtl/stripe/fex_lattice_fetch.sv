@@ -27,7 +27,7 @@ module fex_lattice_fetch (
   input  logic        tile_rdata_valid,
 
   output logic        load_window,
-  output logic        load_start,
+  output logic        load_first_rows,
   output logic        load_prefetch_first,
   output logic        load_prefetch_second,
   output logic        load_spill_low,
@@ -127,7 +127,7 @@ module fex_lattice_fetch (
   // --------------------------------------------------------------------------
 
   // The row tile of lattice row v + 2 is issued in phase 0 for every sample
-  // row v, so its first weighted response loads six cycles after its address.
+  // row v, so its last Haar responses load six cycles after its address.
   // A keypoint pauses by whole frames before the last row of a band while the
   // record store cannot take the band's four entries, so a band never waits
   // for room and the latency holds.
@@ -382,7 +382,7 @@ module fex_lattice_fetch (
 
   assign load_enable          = tag_null[3] || tile_rdata_valid;
   assign load_window          = tag_kind[3][KIND_WINDOW] && load_enable;
-  assign load_start           = tag_start[3];
+  assign load_first_rows      = tag_start[2];
   assign load_prefetch_first  = tag_kind[3][KIND_FIRST] && load_enable;
   assign load_prefetch_second = tag_kind[3][KIND_SECOND] && load_enable;
   assign load_spill_low       = tag_kind[3][KIND_LOW] && load_enable;

@@ -8,7 +8,7 @@ module fex_lattice_store (
   input  logic [1023:0] tile_rdata,
 
   input  logic          load_window,
-  input  logic          load_start,
+  input  logic          load_first_rows,
   input  logic          load_prefetch_first,
   input  logic          load_prefetch_second,
   input  logic          load_spill_low,
@@ -19,9 +19,9 @@ module fex_lattice_store (
   input  logic [19:0]   load_slot,
   input  logic          load_row_spill,
 
-  input  logic [3:0]    column_select,
-  output logic [13:0]   rise [7],
-  output logic [13:0]   bend [7]
+  input  logic [1:0]    box_pass,
+  output logic [13:0]   rise [9],
+  output logic [13:0]   bend [9]
 );
 
   localparam int POINTS = 22;
@@ -164,9 +164,10 @@ module fex_lattice_store (
   // Window
   // --------------------------------------------------------------------------
 
-  // Rows shift down by one on every row load. A keypoint start takes rows 0
-  // and 1 from the prefetch rows instead, with their spill points from slots
-  // 0 and 1.
+  // Rows shift down by one on every row load. Rows 0 and 1 of a keypoint
+  // enter from the prefetch rows in the cycle before its first row load, with
+  // their spill points from slots 0 and 1. The previous keypoint's last row
+  // load is at least a frame earlier, so its passes have ended by then.
   logic [WIDTH-1:0] window [3];
   logic [WIDTH-1:0] row_spill_first;
   logic [WIDTH-1:0] row_spill_second;
@@ -179,30 +180,44 @@ module fex_lattice_store (
 
   fex_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (load_window),
+    .enable      (load_window || load_first_rows),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    window[2] <= tile_row | row_spill_new;
-    window[1] <= load_start ? prefetch_second | row_spill_second : window[2];
-    window[0] <= load_start ? prefetch_first | row_spill_first : window[1];
+    window[2] <= load_first_rows ? prefetch_second | row_spill_second : tile_row | row_spill_new;
+    window[1] <= load_first_rows ? prefetch_first | row_spill_first : window[2];
+    window[0] <= window[1];
   end
 
   // --------------------------------------------------------------------------
   // Column differences
   // --------------------------------------------------------------------------
 
-  // In sample cycle c the lanes use lattice columns 5c to 5c + 6 only
-  logic [BITS-1:0] point [3][7];
+  // Pass 0 takes lattice columns 0 to 8 in the row load cycle, with the new
+  // row straight from the tile, and passes 1 and 2 take columns 7 to 15 and
+  // 14 to 21 from the window in the next two cycles. Position 8 of pass 2
+  // would be column 22, which no sample uses, so it keeps the pass 0 source.
+  logic [BITS-1:0] point [3][9];
 
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      for (int m = 0; m < 7; m++) begin
-        point[r][m] = '0;
-        for (int c = 0; c < 4; c++) begin
-          point[r][m] = point[r][m] | (window[r][(5*c+m)*BITS +: BITS] & {BITS{column_select[c]}});
+    for (int m = 0; m < 9; m++) begin
+      point[2][m] = tile_row[m*BITS +: BITS];
+      point[1][m] = window[2][m*BITS +: BITS];
+      point[0][m] = window[1][m*BITS +: BITS];
+    end
+    if (box_pass[0]) begin
+      for (int m = 0; m < 9; m++) begin
+        for (int r = 0; r < 3; r++) begin
+          point[r][m] = window[r][(7+m)*BITS +: BITS];
+        end
+      end
+    end
+    if (box_pass[1]) begin
+      for (int m = 0; m < 8; m++) begin
+        for (int r = 0; r < 3; r++) begin
+          point[r][m] = window[r][(14+m)*BITS +: BITS];
         end
       end
     end
@@ -211,7 +226,7 @@ module fex_lattice_store (
   // Rise spans both rows of a sample, bend is the second difference down the
   // column. Both are exact modulo 2^14 because |dx| and |dy| stay below 4,591.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 7; m++) begin
+    for (int m = 0; m < 9; m++) begin
       rise[m] <= point[2][m] - point[0][m];
       bend[m] <= point[2][m] - (point[1][m] << 1) + point[0][m];
     end

@@ -11,7 +11,8 @@ module fex_sample_control (
   input  logic [5:0]  load_stamp,
   input  logic [5:0]  stamp_now,
 
-  output logic [3:0]  column_select,
+  output logic [1:0]  box_pass,
+  output logic [3:0]  haar_select,
   output logic [4:0]  weight_row,
   output logic [1:0]  weight_column,
   output logic        response_valid,
@@ -23,24 +24,22 @@ module fex_sample_control (
 );
 
   // --------------------------------------------------------------------------
-  // Box cycle
+  // Sample cycle
   // --------------------------------------------------------------------------
 
   // A row load is followed by the four sample cycles of its sample row, the
-  // last of which overlaps the next row load.
-  logic       box_valid;
+  // last of which overlaps the next row load. Sample cycle c loads the Haar
+  // responses of pass c and the lane registers for weigh cycle c.
+  logic [3:0] column_select;
   logic [4:0] box_row;
   logic [5:0] box_stamp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      box_valid     <= 1'b0;
       column_select <= '0;
     end else if (load_window) begin
-      box_valid     <= 1'b1;
       column_select <= 4'b0001;
     end else begin
-      box_valid     <= box_valid && !column_select[3];
       column_select <= {column_select[2:0], 1'b0};
     end
   end
@@ -52,43 +51,35 @@ module fex_sample_control (
     end
   end
 
+  assign box_pass      = column_select[1:0];
+  assign haar_select   = column_select;
+  assign weight_row    = box_row;
+  assign weight_column = {column_select[3] || column_select[2], column_select[3] || column_select[1]};
+
   // --------------------------------------------------------------------------
-  // Haar and weight cycles
+  // Weigh and response cycles
   // --------------------------------------------------------------------------
 
-  logic       haar_valid;
-  logic       haar_first;
-  logic [5:0] haar_stamp;
-  logic       weigh_valid;
-  logic       weigh_first;
-  logic [5:0] weigh_stamp;
-  logic       weigh_restart;
-  logic       weigh_write;
-  logic       band_first;
-  logic       band_last;
+  logic weigh_valid;
+  logic weigh_restart;
+  logic weigh_write;
+  logic band_first;
+  logic band_last;
 
-  assign band_first = weight_row == 5'd0 || weight_row == 5'd5 || weight_row == 5'd10 || weight_row == 5'd15;
-  assign band_last  = weight_row == 5'd4 || weight_row == 5'd9 || weight_row == 5'd14 || weight_row == 5'd19;
+  assign band_first = box_row == 5'd0 || box_row == 5'd5 || box_row == 5'd10 || box_row == 5'd15;
+  assign band_last  = box_row == 5'd4 || box_row == 5'd9 || box_row == 5'd14 || box_row == 5'd19;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      haar_valid     <= 1'b0;
       weigh_valid    <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      haar_valid     <= box_valid;
-      weigh_valid    <= haar_valid;
+      weigh_valid    <= column_select != 4'd0;
       response_valid <= weigh_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_row       <= box_row;
-    weight_column    <= {column_select[3] || column_select[2], column_select[3] || column_select[1]};
-    haar_first       <= column_select[0];
-    haar_stamp       <= box_stamp;
-    weigh_first      <= haar_first;
-    weigh_stamp      <= haar_stamp;
     weigh_restart    <= band_first;
     weigh_write      <= band_last;
     response_restart <= weigh_restart;
@@ -99,17 +90,16 @@ module fex_sample_control (
   // Bank latency
   // --------------------------------------------------------------------------
 
-  // The first weighted response of a sample row loads in the weight cycle of
-  // sample cycle 0, so its latency is counted from the stamp of the row tile
-  // address to this cycle, both counted.
+  // The Haar responses of passes 0 to 2 load in sample cycles 0 to 2. Each
+  // is counted from the stamp of the row tile address, both cycles counted.
   logic [5:0] latency;
 
-  assign latency = stamp_now - weigh_stamp + 6'd1;
+  assign latency = stamp_now - box_stamp + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_bank_latency <= '0;
-    end else if (weigh_valid && weigh_first && 16'(latency) > stat_bank_latency) begin
+    end else if (column_select[2:0] != 3'd0 && 16'(latency) > stat_bank_latency) begin
       stat_bank_latency <= 16'(latency);
     end
   end
@@ -122,8 +112,8 @@ module fex_sample_control (
   logic        last_sample;
   logic [15:0] sample_cycles;
 
-  assign first_sample = box_valid && column_select[0] && box_row == 5'd0;
-  assign last_sample  = box_valid && column_select[3] && box_row == 5'd19;
+  assign first_sample = column_select[0] && box_row == 5'd0;
+  assign last_sample  = column_select[3] && box_row == 5'd19;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
