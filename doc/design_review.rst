@@ -69,8 +69,9 @@ covers the finding.
      - The stream ports accept transfers for about five cycles after a reset
        pin falls.
      - serious
-     - ``pix_tready``, ``desc_tvalid`` and ``ring_out_valid`` are gated with
-       the raw reset pin at the port.
+     - ``pix_tready``, ``desc_tvalid`` and ``ring_out_valid`` close on a
+       clock edge through the reset synchronizer, one edge before the logic
+       behind them enters reset (case 4 below).
      - ``core_reset``, ``ring_reset``
    * - 8
      - Five close size-21 keypoints miss their deadline when it applies to
