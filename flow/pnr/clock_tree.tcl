@@ -39,7 +39,7 @@ set start [clock seconds]
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets {*}$cts_options
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] clock cells in [expr {[clock seconds] - $start}] s"
 
 # A leaf is a net of the tree that clocks scan flops. Each SRAM gets a

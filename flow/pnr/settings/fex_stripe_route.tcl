@@ -19,6 +19,7 @@ set cts_root_buffer     BUFx12_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size        20
 set cluster_diameter    40
+set cts_options         {}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 # Covers hold that flat timing at the top reads worse than the partition alone.
 set hold_margin         10.0

@@ -22,6 +22,7 @@ set cts_root_buffer     BUFx12_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size        20
 set cluster_diameter    40
+set cts_options         {}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10.0
 set cts_setup_margin    5.0
