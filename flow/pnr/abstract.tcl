@@ -37,16 +37,22 @@ set ::env(FEX_SDC_DIR) $sdc_copy
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A routed level is extracted, with its tree propagated. A placed one, for
-# an early start of the level above, has ideal clocks and estimated wires.
-if {$source_stage eq "6_final"} {
+# A routed level is extracted, with its tree propagated. For an early start
+# of the level above, a level with its tree built has estimated wires, and
+# a placed one ideal clocks too. A placed view's clock tree path is then
+# meaningless: the unbuffered clock net gave 4.6 ns, which the top's tree
+# builder took as the partition's insertion delay.
+if {[string match 5_* $source_stage] || [string match 6_* $source_stage]} {
   set ::clock_tree_built 1
   read_constraints $sdc_copy/[file tail $::env(SDC)]
   set_propagated_clock [all_clocks]
+} else {
+  read_constraints $sdc_copy/[file tail $::env(SDC)]
+}
+if {$source_stage eq "6_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
-  read_constraints $sdc_copy/[file tail $::env(SDC)]
   set_wire_model
   estimate_parasitics -placement
 }

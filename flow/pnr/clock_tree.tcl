@@ -126,6 +126,117 @@ foreach {iterm root} $macro_clocks {
     [$branch getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, and an
+# input register that the tree clocks well after it needs hold buffers on
+# its input and then misses setup (run 017: eight buffers on pix_data,
+# -28 ps). A late input register moves up its branch, past leaf and delay
+# buffers but never past a clock gate, to the net whose arrival is nearest
+# the mean. Output registers stay, since moving them too cost the paths into
+# them more than the ports gained (run 018).
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    return ""
+  }
+  return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
+}
+
+proc input_registers {} {
+  set found {}
+  set pins {}
+  foreach port [all_inputs -no_clocks] {
+    lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $found]
+}
+
+proc clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Registers of one leaf that move to one net share a new buffer at their
+# centre, so that the branch above sees one load. The buffer's own delay is allowed
+# for in the choice of the net.
+set groups {}
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set mean [mean_clock_arrival $clock]
+  set target [expr {$mean - $port_buffer_delay}]
+  foreach register [input_registers] {
+    set register_clock [clock_pin $register]
+    if {$register_clock eq ""} continue
+    set latency [arrival $register_clock $clock]
+    if {$latency eq "" || $latency <= $mean + $port_register_tolerance} continue
+
+    set best ""
+    set net [get_nets -of_objects $register_clock]
+    while 1 {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} break
+      set input [get_pins -of_objects $cell -filter "direction==input"]
+      set upper [arrival $input $clock]
+      if {$upper eq "" || $upper < $target - $port_register_tolerance} break
+      set best [get_nets -of_objects $input]
+      set net $best
+      if {$upper <= $target + $port_register_tolerance} break
+    }
+    if {$best eq ""} continue
+    dict lappend groups [list $best [get_nets -of_objects $register_clock]] [list $register_clock $latency $mean]
+  }
+}
+
+set moved 0
+set buffer_master [[ord::get_db] findMaster $port_clock_buffer]
+dict for {key members} $groups {
+  set upper [lindex $key 0]
+  set upper_net [sta::sta_to_db_net $upper]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set box [[[sta::sta_to_db_pin [lindex $member 0]] getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+  }
+  incr count
+  set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$count]
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block port_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    lassign $member register_clock latency mean
+    set iterm [sta::sta_to_db_pin $register_clock]
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+  }
+  puts [format "cts: %d input registers from %s, latency up to %.0f ps against a mean of %.0f ps" \
+    [llength $members] [get_full_name $upper] [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]] $mean]
+}
+puts "cts: $moved input registers moved up their branch"
+
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,9 @@ restrict_cells
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Overflow is read from the router's final table, so that a congested run
 # still writes its report and stops here.

@@ -21,6 +21,9 @@ set cluster_size        20
 set cluster_diameter    40
 set cts_options         {}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
+set port_clock_buffer   BUFx4_ASAP7_75t_L
+set port_buffer_delay   25.0
+set port_register_tolerance 15.0
 # Covers hold that flat timing at the top reads worse than the partition alone.
 set hold_margin         10.0
 set cts_setup_margin    5.0
@@ -29,11 +32,17 @@ set cts_setup_margin    5.0
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustment    0.25
+# With the platform's 0.25 on every layer, detailed routing of run 016 left
+# 44,386 violations after its first pass, most of them spacing and shorts
+# on M2 and M3 between dense pins. Global route now keeps more of those two
+# layers free.
+set route_adjustments   {M2 0.55 M3 0.45 M4 0.30 M5 0.25 M6 0.25}
 # The tree is sized for wires on M5. With clocks routed on M2 to M6, hold at
 # the fast corner fell from +7 to -81 ps between the tree and global route.
 set clock_layers        M4-M6
-set route_setup_floor   -20.0
+# Setup at global route reads worse than after detailed route on this kit
+# (signoff help closing), and the ECO stage repairs what is left.
+set route_setup_floor   -35.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
                          DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}

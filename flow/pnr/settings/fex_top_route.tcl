@@ -24,6 +24,9 @@ set cluster_size        20
 set cluster_diameter    40
 set cts_options         {}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
+set port_clock_buffer   BUFx4_ASAP7_75t_L
+set port_buffer_delay   25.0
+set port_register_tolerance 15.0
 set hold_margin         10.0
 set cts_setup_margin    5.0
 
@@ -31,7 +34,7 @@ set cts_setup_margin    5.0
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustment    0.25
+set route_adjustments   {M2 0.55 M3 0.45 M4 0.30 M5 0.25 M6 0.25 M7 0.25}
 set clock_layers        M4-M7
 set route_setup_floor   -20.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
