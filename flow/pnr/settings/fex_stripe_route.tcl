@@ -21,9 +21,6 @@ set cluster_size        20
 set cluster_diameter    40
 set cts_options         {}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
-set port_clock_buffer   BUFx4_ASAP7_75t_L
-set port_buffer_delay   25.0
-set port_register_tolerance 15.0
 # Covers hold that flat timing at the top reads worse than the partition alone.
 set hold_margin         10.0
 set cts_setup_margin    5.0
