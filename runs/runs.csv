@@ -14,3 +14,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 013,fex_top,placement,normalizer fix; run 011 partition views,29118,0.0046,0.000,,,,6017,die 948.7 x 267.8 um (3.54:1); SLVT 11.8% of cells
 014,fex_stripe,clock tree,run 011 placement; chains stitched; 11662 hold buffers,,-0.0105,-0.0263,0.0073,,,,SS setup and FF hold after repair; utilization 56.4%; run by hand from build/route
 015,fex_stripe,global route,run 014,,-0.0148,-0.0911,-0.0003,0,,,2315 more hold buffers; 831 mm of wire; detailed route not started
+016,fex_stripe,detailed route (stopped),run 011 placement; tree before chains; chains in leaf order; clocks on M4 to M6,,0.0055,0.000,0.0041,0,44386,,3058 hold buffers after the tree and 346 cells at global route; figures at global route; 44386 violations after the first detailed pass (66 min); stopped
+017,fex_stripe,global route (stopped),three-pass sampling array,78116,-0.0284,-0.0669,0.0012,0,,13487,placement WNS +21.0 ps at 52.3%; 4359 hold buffers; below the -20 ps floor for detailed route; input registers 50 ps after the mean arrival
+018,fex_stripe,clock tree (trials),run 017 placement,,-0.0425,-1.2804,0.0050,,,,tree options and port registers moved toward the mean arrival; none better than run 017 (record 016)
