@@ -33,7 +33,7 @@ endef
 # Targets
 # ============================================================================
 
-.PHONY: scan-shift-stripe scan-shift-top
+.PHONY: scan-shift-stripe scan-shift-top ci-scan
 
 scan-shift-stripe:
 	@$(call scan_inputs,$(SCAN_STRIPE_NETLIST) $(SCAN_STRIPE_CHAINS),make route-stripe abstract-stripe)
@@ -46,3 +46,12 @@ scan-shift-top:
 	$(SCAN_SHIFT) --netlist $(SCAN_PARTITION_NETLIST) --netlist $(SCAN_TOP_NETLIST) \
 	  --chains "$(SCAN_TOP_CHAINS)" --partition-chains "$(SCAN_PARTITION_CHAINS)" \
 	  --work $(SCAN_WORK)/top
+
+# CI stitches the partition's chains without routing it, and shifts through
+# them on the stitched netlist.
+$(BUILD)/stripe/5_2_stitch.v: $(BUILD)/stripe/5_2_stitch.odb
+	ODB=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl > $(BUILD)/stripe/5_2_netlist.log 2>&1 \
+	  || { tail -5 $(BUILD)/stripe/5_2_netlist.log; exit 1; }
+
+ci-scan: $(BUILD)/stripe/5_2_stitch.v
+	$(MAKE) --no-print-directory scan-shift-stripe NETLIST=$< CHAINS=$(BUILD)/stripe/5_2_stitch.chains

@@ -58,10 +58,12 @@ step_background bench-stripe signoff_run signoff/fex_stripe.toml --only lock,des
 step_background bench-top signoff_run signoff/fex_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 # ============================================================================
-# Flow through global placement of the partition, and the top's netlist
+# Flow through global placement of the partition, its stitched chains, and
+# the top's netlist
 # ============================================================================
 
 step place-stripe make --no-print-directory THREADS="$THREADS" ci-place
+step scan-stripe make --no-print-directory THREADS="$THREADS" ci-scan
 step synth-top make --no-print-directory THREADS="$THREADS" synth-top
 step early-stripe signoff_run signoff/fex_stripe.toml --early build/stripe/4_1_global.odb --out build/signoff/ci_stripe_early
 step floorplan-stripe make --no-print-directory check-floorplan-stripe-global
