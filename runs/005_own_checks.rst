@@ -42,3 +42,23 @@ purpose, and failed. The inputs were made under ``build/`` and are not kept.
    * - ``scripts/write_design_json.py --check``
      - a design description that differs from the RTL file list
      - "stale", exit 1
+   * - ``scripts/check_floorplan.tcl``, items ``slvt_share`` and
+       ``outline_ratio``
+     - the run 017 partition against a copy of the script with an SLVT
+       limit of 10% and an outline of 1.0 to 1.2
+     - "FAIL slvt_share 16.7% ... limit 10%", "FAIL outline_ratio ...
+       1.36:1", exit 1
+   * - ``scripts/flat_timing.tcl``
+     - a top netlist that does not exist
+     - "FLAT FAIL: /nonexistent.v missing", exit 1
+   * - ``make scan-shift-stripe`` (``scripts/scan_shift.sh``)
+     - a stitched partition with one SI moved to the QN ten flops earlier,
+       one SI tied low, one flop moved to the other clock, one SE taken
+       from another net, and a five-second time-out
+     - "SCAN FAIL" with the broken chain, the flops on no chain, the mixed
+       clocks, 193 unknown bits and "simulation timed out", exit 1 each
+   * - ``scripts/four_state.sh``, ring port
+     - the top with flopped port gating, judged from the ninth ``clk``
+       cycle of reset
+     - "FOUR STATE FAIL cycle 11 ring_out_valid x", exit 1; the run now
+       judges ``ring_out_valid`` from the ninth ``ring_clk`` cycle
