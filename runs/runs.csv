@@ -17,3 +17,5 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 016,fex_stripe,detailed route (stopped),run 011 placement; tree before chains; chains in leaf order; clocks on M4 to M6,,0.0055,0.000,0.0041,0,44386,,3058 hold buffers after the tree and 346 cells at global route; figures at global route; 44386 violations after the first detailed pass (66 min); stopped
 017,fex_stripe,global route (stopped),three-pass sampling array,78116,-0.0284,-0.0669,0.0012,0,,13487,placement WNS +21.0 ps at 52.3%; 4359 hold buffers; below the -20 ps floor for detailed route; input registers 50 ps after the mean arrival
 018,fex_stripe,clock tree (trials),run 017 placement,,-0.0425,-1.2804,0.0050,,,,tree options and port registers moved toward the mean arrival; none better than run 017 (record 016)
+019,fex_stripe,global route (stopped),run 017 netlist and placement; global route keeps 55% of M2 and 45% of M3,,,,,,,,tree and chains as run 017 (identical figures); global route still removing overflow after 25 extra iterations (40 min); stopped; the 16040 stitched flops shift clean through all four chains
+020,fex_top,clock tree (stopped),flopped reset ports; partition views from the run 017 tree,28795,-0.0807,-0.1683,,,,6111,placement 955.6 x 267.8 um (3.57:1); register tree 1.2 to 1.4 ns against 0.49 ns at the partitions; setup -322 ps before repair; stopped (record 020)
