@@ -13,11 +13,15 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 
 ![Partition after placement](runs/pnr/fex_stripe_place.png)
 
-**Status: not signed off.** Both levels are placed with setup met at the
-slow corner. The partition's scan chains, clock tree and global route have
-run once (runs 014 and 015, setup -14.8 ps after global routing); detailed
-routing, GDS, the top's clock tree and the full sign-off run are the next
-work. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see below). Both levels are
+placed, and the partition has its clock tree, leaf-ordered scan chains and
+global route. Detailed routing of the partition has not converged yet: its
+first pass left 44,386 violations on M2 and M3 (run 016), and global route
+now keeps more of those layers free (record 016). The top's first clock
+tree failed (run 020): the tree builder delayed the top's registers to
+1.2 to 1.4 ns to match the partitions and clock gates on its macro tree.
+No GDS, hand-off view set or full sign-off run exists yet. Open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,26 +33,26 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition WNS +35.1 ps, top WNS +4.6 ps after placement | runs 011, 013 |
-| Hold at the fast corner | met | not run: no clock tree yet | |
+| Core clock, slow corner | 1.0 GHz, setup met | partition +21.0 ps after placement, -28.4 ps at global route (input registers); top -80.7 ps after placement on the partition's tree-stage views | runs 017, 020 |
+| Hold at the fast corner | met | partition +1.2 ps at global route; top not repaired | run 017 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
-| Scan shift | 100 MHz, every flop a scan flop | every flop swapped to a scan flop; chains not stitched | runs 011, 013 |
+| Scan shift | 100 MHz, every flop a scan flop | partition: 16,040 scan flops on four chains (5,304 x 3 on clk, 128 on ring_clk), shift simulation passes; top: chains 16 and 17 stitched, not simulated | runs 019, 020 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.070, no stalled frame | bench workload |
-| Bank address to Haar response | at most 6 cycles | 6 | bench workload |
+| Bank address to Haar response | at most 6 cycles, every response | 6 (largest over every response) | bench, every run |
 | Cycles per keypoint | 400 / LANES | 80 at LANES = 5 | bench workload |
-| Descriptors against the model | equal | all equal in ten runs | bench |
-| Partition cells | about 27,000 (estimate); size check at most 81,000 | 75,773 after synthesis | run 008 |
-| Top cells | about 15,000 (estimate); size check at most 45,000 | 29,118 after synthesis | run 013 |
-| Partition utilization | 52% | 51.7% of the free core, 228.1 x 168.5 um | run 011 |
-| Top outline | about 3.5:1 | 948.7 x 267.8 um, 3.54:1 | run 013 |
-| Channels between partitions | at most 12 um | held by the floorplan check | run 013 |
+| Descriptors against the model | equal | all equal in eleven runs | bench |
+| Partition cells | about 27,000 (estimate); size check at most 81,000 | 78,116 after synthesis | run 017 |
+| Top cells | about 15,000 (estimate); size check at most 45,000 | 28,795 after synthesis | run 020 |
+| Partition utilization | 52% | 52.3% of the free core, 229.8 x 168.5 um | run 017 |
+| Top outline | about 3.5:1 | 955.6 x 267.8 um, 3.57:1 | run 020 |
+| Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 1.15% (estimate, placeholder activity); top not analysed | run 009 |
-| SLVT share | at most 28% of cells | partition 18.1%, top 11.8% after placement | runs 011, 013 |
-| Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 011, 013 |
+| SLVT share | at most 28% of cells | partition 16.7%, top 10.4% after placement (taps counted) | runs 017, 020 |
+| Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either netlist or database | floorplan check |
 | RTL coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.2% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block 26 of 30 and 19 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block MUTTOP | signoff mutants |
 
 ## Building
 
