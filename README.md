@@ -11,7 +11,7 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Partition after placement](runs/pnr/fex_stripe_place.png)
+![Partition after placement, run 017](runs/pnr/fex_stripe_place.png)
 
 **Status: not signed off.** The RTL is frozen (see below). Both levels are
 placed, and the partition has its clock tree, leaf-ordered scan chains and
@@ -20,8 +20,10 @@ first pass left 44,386 violations on M2 and M3 (run 016), and global route
 now keeps more of those layers free (record 016). The top's first clock
 tree failed (run 020): the tree builder delayed the top's registers to
 1.2 to 1.4 ns to match the partitions and clock gates on its macro tree.
-No GDS, hand-off view set or full sign-off run exists yet. Open items are
-listed in `signoff/pending`.
+No GDS, hand-off view set or full sign-off run exists yet, so `make
+route-top`, `make views-top`, `make flat-timing`, `make scan-shift-top` and
+`make signoff` have not run to their end. Open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -52,7 +54,20 @@ is an estimate.
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either netlist or database | floorplan check |
 | RTL coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.2% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block MUTTOP | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block 25 of 30 (below the 85% limit) and 19 of 20 | signoff mutants |
+
+## RTL freeze
+
+The RTL is frozen from the commit that declares it here. Later RTL changes
+need a reason from a report, a review or a failing test. The outlines are
+fixed from the measured areas below.
+
+| Level | Cells after synthesis | Standard-cell area | Macros | Outline |
+|---|---|---|---|---|
+| `fex_stripe` | 78,116 | 11,434 um2 after synthesis, 12,823 um2 placed with scan flops and taps (52.3% of the free core) | 19 x fakeram_256x64 | 229.8 x 168.5 um |
+| `fex_top` (own logic) | 28,795 | 6,111 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 955.6 x 267.8 um |
+
+Figures from runs 017 (partition) and 020 (top).
 
 ## Building
 
@@ -63,12 +78,16 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, design and lock checks of both levels, shape filter, four-state run, partition through global placement, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: bench, coverage and mutants of both levels, design and lock checks, shape filter, four-state run, partition through global placement, its chains stitched after its tree with a shift simulation through every chain, early sign-off of both levels, floorplan check |
 | `make synth-stripe`, `make synth-top` | ORFS synthesis into `build/synth/` |
-| `make pnr-stripe`, `make abstract-stripe`, `make pnr-top` | own layout stages to placement, partition views for the top |
-| `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make pnr-stripe`, `make pnr-top` | own layout stages to placement |
+| `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, ECO on the routed database, fill and GDS |
+| `make abstract-stripe`, `make views-top` | hand-off views from the final database, one corner a session: LEF, slow and fast Liberty, netlist, SPEF and SDC (`ABSTRACT_SOURCE=5_cts` for early partition views) |
+| `make check-floorplan`, `make check-layout` | floorplan, Vt share, outline and scan targets of both placed or final levels |
+| `make scan-shift-stripe`, `make scan-shift-top` | shift simulation through every chain of a routed level |
+| `make flat-timing` | both levels' routed netlists and parasitics timed flat in OpenSTA, at the slow and fast corners |
+| `make signoff` | every level from its netlist to GDS and views, the checks above, then `signoff run` at both levels |
 | `make pnr-images` | layout pictures in `runs/pnr/` |
-| `make route-stripe` | partition scan chains, clock tree, routing and GDS (detailed routing and GDS not yet run) |
 | `make shapes`, `make test-shapes` | SRAM shape filter, and its run on a withdrawn shape |
 
 `build/` is a link to a folder outside the checkout. Every stage is redone
