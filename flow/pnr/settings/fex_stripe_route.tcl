@@ -31,9 +31,10 @@ set cts_setup_margin    5.0
 
 # With the platform's 0.25 on every layer, detailed routing of run 016 left
 # 44,386 violations after its first pass, most of them spacing and shorts
-# on M2 and M3 between dense pins. Global route now keeps more of those two
-# layers free.
-set route_adjustments   {M2 0.55 M3 0.45 M4 0.30 M5 0.25 M6 0.25}
+# on M2 and M3 between dense pins. Keeping 55% and 45% of them free left
+# overflow that global route had not removed after 40 minutes, and 45% and
+# 35% cost 116 ps of setup in detours (run 021).
+set route_adjustments   {M2 0.35 M3 0.30 M4 0.25 M5 0.25 M6 0.25}
 # The tree is sized for wires on M5. With clocks routed on M2 to M6, hold at
 # the fast corner fell from +7 to -81 ps between the tree and global route.
 set clock_layers        M4-M6

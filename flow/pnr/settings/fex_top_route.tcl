@@ -31,7 +31,7 @@ set cts_setup_margin    5.0
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustments   {M2 0.55 M3 0.45 M4 0.30 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustments   {M2 0.35 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set clock_layers        M4-M7
 set route_setup_floor   -20.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
