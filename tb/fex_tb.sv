@@ -98,6 +98,7 @@ module fex_tb;
   localparam int    ROW_CYCLES      = 256;
   localparam int    FORECAST_MARGIN = 16;
   localparam int    FEW_FRAMES      = 16;
+  localparam int    QUIET_PEAK      = 11;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -1496,11 +1497,13 @@ module fex_tb;
       fail($sformatf("STALL_CYCLES of partition %0d reads 0, a stall was expected", stripe));
   endfunction
 
-  // Least slack between the start of a keypoint and its deadline, when every
-  // keypoint starts once it is ready and the one before it has taken
-  // 400 / LANES cycles, with the write running at one pixel per cycle
-  function automatic int deadline_slack(int stripe);
-    int          slack;
+  // Least slack between the start of a keypoint and its deadline, and the
+  // queue peak, when every keypoint starts once it is ready and the one before
+  // it has taken 400 / LANES cycles, with the write running at one pixel per
+  // cycle. A keypoint is queued at its report and leaves at its start.
+  function automatic void forecast(int stripe, output int slack, output int peak);
+    int          report [$];
+    int          starts [$];
     int          start;
     int          ready;
     int          deadline;
@@ -1510,9 +1513,11 @@ module fex_tb;
     int          word;
     int          group;
     int          span;
+    int          depth;
     logic [63:0] header;
     span  = 400 / int'(lanes);
     slack = 1 << 30;
+    peak  = 0;
     start = -(1 << 30);
     for (int position = 0; position < segment_length(segment, stripe); position++) begin
       word   = expected_word(stripe, position);
@@ -1522,6 +1527,7 @@ module fex_tb;
       for (int g = segment_base[segment]; g < group; g++) base += group_height(g) * ROW_CYCLES;
       x = int'(header[7:0]);
       y = int'(header[19:8]);
+      report.push_back(base + (y + 31) * ROW_CYCLES + x);
       if (header[22]) begin
         ready    = base + (y + 31) * ROW_CYCLES + 4 * ((x + 31) / 4) + 4;
         deadline = base + (y + 32) * ROW_CYCLES + 4 * ((x < 32) ? 0 : (x - 32) / 4);
@@ -1530,26 +1536,40 @@ module fex_tb;
         deadline = base + (y + 43) * ROW_CYCLES + 4 * ((x - 21) / 4);
       end
       start = (ready > start + span) ? ready : start + span;
+      starts.push_back(start);
       if (deadline - start < slack) slack = deadline - start;
     end
-    return slack;
+
+    // Reports up to each start, less the keypoints started before it
+    foreach (starts[position]) begin
+      depth = -position;
+      foreach (report[k]) if (report[k] <= starts[position]) depth++;
+      if (depth > peak) peak = depth;
+    end
   endfunction
 
   // A stripe whose forecast misses a deadline must stall, and a few frames
-  // suffice when it misses by little; one with clear slack must not stall
+  // suffice when it misses by little. One with clear slack and a forecast
+  // queue peak of QUIET_PEAK or less must not stall. The quiet stripes of
+  // these runs have keypoints at least 12 columns apart, so the suppression
+  // window owes at most one report, and the queue keeps room for it and for
+  // the reports that the hold's latency admits.
   task automatic check_forecast();
     int slack;
+    int peak;
     int stalls;
     for (int j = 0; j < 4; j++) begin
-      slack  = deadline_slack(j);
+      forecast(j, slack, peak);
       stalls = int'(status[j + 1][REG_STALL_CYCLES]);
-      $display("forecast: partition %0d least deadline slack %0d cycles, STALL_CYCLES %0d", j, slack, stalls);
+      $display("forecast: partition %0d least deadline slack %0d cycles, queue peak %0d, STALL_CYCLES %0d QUEUE_PEAK %0d",
+               j, slack, peak, stalls, status[j + 1][REG_QUEUE_PEAK]);
       if (slack < -FORECAST_MARGIN) begin
         require_stall(j);
         if (slack > -4 * FEW_FRAMES && stalls > (-slack + 3) / 4 + FEW_FRAMES)
           fail($sformatf("partition %0d stalled %0d frames for a deadline missed by %0d cycles", j, stalls, -slack));
-      end else if (slack > FORECAST_MARGIN && stalls != 0) begin
-        fail($sformatf("partition %0d stalled %0d frames with %0d cycles of deadline slack", j, stalls, slack));
+      end else if (slack > FORECAST_MARGIN && peak <= QUIET_PEAK && stalls != 0) begin
+        fail($sformatf("partition %0d stalled %0d frames with %0d cycles of deadline slack and a queue peak of %0d",
+                       j, stalls, slack, peak));
       end
     end
   endtask
@@ -1602,7 +1622,7 @@ module fex_tb;
         require_stall(2);
         require_stall(3);
       end
-      "burst21": check_forecast();
+      "burst21", "mixed21": check_forecast();
       "row_turns": begin
         ring_exercise();
         ring_config_exercise();

@@ -373,6 +373,13 @@ def case_row_turns():
     return case
 
 
+QUIET_BLOBS = 13
+QUIET_PEAK  = 11
+
+
+# Stripes 0 and 2 mix sizes in a burst that misses deadlines. Stripes 1 and 3
+# get a row of size-15 keypoints 12 columns apart that fills their queues to
+# the highest forecast peak that must not hold a frame.
 def case_mixed21():
     case = Case("mixed21")
     row = flat(80)
@@ -382,7 +389,15 @@ def case_mixed21():
     blob_row(row, 44, 2, range(60, 60 + 4 * 12, 12))
     blob_row(row, 44, 2, [60 + 4 * 12], radius=4.5)
     blob_row(row, 44, 2, [60 + 5 * 12])
+    for stripe in (1, 3):
+        blob_row(row, 42, stripe, range(35, 35 + QUIET_BLOBS * 12, 12), radius=4.5)
     case.image("row", row)
+
+    descs = model.run_groups(model.intake_groups(case.beats("row"), [(80, 0x0100)]))
+    forecast = model.service_forecast(descs, [0, 80], 5)
+    for stripe in (1, 3):
+        peak, slack = forecast[stripe]
+        assert (len(descs[stripe]), peak) == (QUIET_BLOBS, QUIET_PEAK) and slack > 0, (stripe, len(descs[stripe]), peak, slack)
     case.group("row", 0x0100)
     return case
 
