@@ -54,7 +54,7 @@ is an estimate.
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either netlist or database | floorplan check |
 | RTL coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.2% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block 25 of 30 (below the 85% limit) and 19 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block 26 of 30 and 19 of 20 | signoff mutants |
 
 ## RTL freeze
 
