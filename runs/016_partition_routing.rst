@@ -87,3 +87,29 @@ Moving registers earlier costs the paths into them more than the ports gain.
 Run 019 keeps the tree of run 017, lowers the floor for detailed route to
 -35 ps and leaves the last input paths to the ECO stage on the routed
 database. The input registers' distance from the mean arrival stays open.
+
+Run 019 kept 55% of M2 and 45% of M3 free at global route, which was still
+removing overflow after 25 extra iterations (40 minutes) and was stopped.
+Run 021 kept 35% and 30%: global route ended without overflow in 226 s,
+and after repair setup was -7.6 ps (TNS -15.5 ps) and fast hold 0.0 ps. A
+trial at 45% and 35% also routed without overflow but lost 116 ps of setup
+to detours before repair. Run 021's first detailed pass, on 12 threads,
+took 60 minutes and left 44,730 violations, the same count and the same
+layers as run 016:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   Metal Spacing      118    918      0   4245      0   1141
+   Recheck             21   7108      0   4693      0   1171
+   Short                0   3028    115   1306     51   1253
+   eolKeepOut           0  10567      0   1551      0   2167
+
+Global route's view of M2 and M3 therefore does not set these violations.
+The likely cause is the power grid: the M5 straps stand 2.16 um apart (run
+009, for static drop), and each one takes a stack of vias from the M2 rails
+at every row, about 130,000 stacks that block M2 to M4 in a fixed pattern
+(global route counted 64,294 blockages). The platform's stock pitch is
+5.4 um. A wider M5 pitch with the drop checked again is the next run; it
+was not tried here. Detailed routing was stopped, so no routed database,
+GDS or view of the partition exists yet.
