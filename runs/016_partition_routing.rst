@@ -108,8 +108,8 @@ layers as run 016:
 Global route's view of M2 and M3 therefore does not set these violations.
 The likely cause is the power grid: the M5 straps stand 2.16 um apart (run
 009, for static drop), and each one takes a stack of vias from the M2 rails
-at every row, about 130,000 stacks that block M2 to M4 in a fixed pattern
-(global route counted 64,294 blockages). The platform's stock pitch is
-5.4 um. A wider M5 pitch with the drop checked again is the next run; it
+at every rail of its net, some 66,000 stacks that block M2 to M4 in a fixed
+pattern (global route counted 64,294 blockages). The platform's stock grid uses
+a 5.4 um pitch. A wider M5 pitch with the drop checked again is the next run; it
 was not tried here. Detailed routing was stopped, so no routed database,
 GDS or view of the partition exists yet.

@@ -15,12 +15,13 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 
 **Status: not signed off.** The RTL is frozen (see below). Both levels are
 placed, and the partition has its clock tree, leaf-ordered scan chains and
-global route. Detailed routing of the partition has not converged yet: its
-first pass left 44,386 violations on M2 and M3 (run 016), and global route
-now keeps more of those layers free (record 016). The top's first clock
-tree failed (run 020): the tree builder delayed the top's registers to
-1.2 to 1.4 ns to match the partitions and clock gates on its macro tree.
-No GDS, hand-off view set or full sign-off run exists yet, so `make
+global route without overflow (setup -7.6 ps, fast hold 0.0 ps, run 021).
+Detailed routing of the partition does not converge: its first pass leaves
+about 44,700 violations on M2 to M4 whatever global route keeps free (runs
+016 and 021), most likely from the via stacks under the partition's dense
+M5 straps (record 016). The top's first clock tree failed (run 020): the
+tree builder delayed the top's registers to 1.2 to 1.4 ns to match the
+partitions and clock gates on its macro tree. No GDS, hand-off view set or full sign-off run exists yet, so `make
 route-top`, `make views-top`, `make flat-timing`, `make scan-shift-top` and
 `make signoff` have not run to their end. Open items are listed in
 `signoff/pending`.
@@ -35,8 +36,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition +21.0 ps after placement, -28.4 ps at global route (input registers); top -80.7 ps after placement on the partition's tree-stage views | runs 017, 020 |
-| Hold at the fast corner | met | partition +1.2 ps at global route; top not repaired | run 017 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition +21.0 ps after placement, -7.6 ps at global route (input registers); top -80.7 ps after placement on the partition's tree-stage views | runs 017, 020, 021 |
+| Hold at the fast corner | met | partition 0.0 ps at global route; top not repaired | run 021 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,040 scan flops on four chains (5,304 x 3 on clk, 128 on ring_clk), shift simulation passes; top: chains 16 and 17 stitched, not simulated | runs 019, 020 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
