@@ -21,10 +21,10 @@ about 44,700 violations on M2 to M4 whatever global route keeps free (runs
 016 and 021), most likely from the via stacks under the partition's dense M5
 straps (record 016). The top's first clock tree failed (run 020): the tree
 builder delayed the top's registers to 1.2 to 1.4 ns to match the partitions
-and clock gates on its macro tree. No GDS, hand-off view set or full sign-
-off run exists yet, so `make route-top`, `make views-top`, `make flat-
-timing`, `make scan-shift-top` and `make signoff` have not run to their end.
-Open items are listed in `signoff/pending`.
+and clock gates on its macro tree. No GDS, hand-off view set or full
+sign-off run exists yet, so `make route-top`, `make views-top`, `make
+flat-timing`, `make scan-shift-top` and `make signoff` have not run to their
+end. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
