@@ -113,3 +113,12 @@ pattern (global route counted 64,294 blockages). The platform's stock grid uses
 a 5.4 um pitch. A wider M5 pitch with the drop checked again is the next run; it
 was not tried here. Detailed routing was stopped, so no routed database,
 GDS or view of the partition exists yet.
+
+Run 023 placed the same netlist with the M5 straps 4.32 um apart, which
+halves the via stacks. Setup after placement was +28.8 ps, but the static
+drop at the placeholder activity of 0.2 rose to 2.49% on VDD and 1.90% on
+VSS, against 1.15% at 2.16 um and the level's share of 1.5%. A wider M5
+pitch alone therefore trades the routing problem for a drop problem; the
+grid needs another form (for example wider M5 straps at a wider pitch, or
+rails strapped on a higher layer), which has not been tried. The setting
+of run 023 was not committed.

@@ -21,3 +21,4 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 020,fex_top,clock tree (stopped),flopped reset ports; partition views from the run 017 tree,28795,-0.0807,-0.1683,,,,6111,placement 955.6 x 267.8 um (3.57:1); register tree 1.2 to 1.4 ns against 0.49 ns at the partitions; setup -322 ps before repair; stopped (record 020)
 021,fex_stripe,detailed route (stopped),run 017 netlist and tree; global route keeps 35% of M2 and 30% of M3 free,,-0.0076,-0.0155,-0.0000,0,44730,,figures at global route (226 s without overflow; 324 cells added in repair); 44730 violations after the first detailed pass (60 min on 12 threads); stopped; run by hand with the committed scripts in a scratch folder
 022,fex_top,mutants,frozen RTL,,,,,,,,whole block 26 of 30 and 19 of 20 after the mixed21 rows; partition 27 of 30 and 16 of 20 (record 022)
+023,fex_stripe,placement (trial),run 017 netlist; M5 straps 4.32 um apart (half the via stacks),,0.0288,0.000,,,,,static drop 2.49% (VDD) and 1.90% (VSS) at activity 0.2 against 1.15% at 2.16 um; over the 1.5% share of the level; settings not committed
