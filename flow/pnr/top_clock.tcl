@@ -66,8 +66,8 @@ proc driver_of {net} {
 # leaf_late_limit moves to the tree net that passes nearest among those
 # whose arrival puts it at the mean, and the repeaters left without loads
 # are removed. The mean is that of every register on the clock, those behind
-# clock gates too. A net takes two moved leaves at most, from within three
-# cluster diameters, and its arrival must lie within a quarter of the limit
+# clock gates too. A net takes leaves_per_net moved leaves at most, from
+# within three cluster diameters, and its arrival must lie within a quarter of the limit
 # of the target. With a limit of 50 ps, two passes and no such bounds,
 # eleven leaves were piled on one branch and one then hung 228 um from the
 # next, so the limit stays at the clear outliers.
@@ -108,30 +108,73 @@ proc net_arrival {net} {
   return [rise_arrival [db_pin [$driver findITerm Y]]]
 }
 
+# Register clock pins behind a clock gate, through buffers and further gates
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms {rise_arrival [db_pin $iterm]}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# A late clock gate moves like a leaf buffer, by its clock pin, and takes
+# its whole gated branch along: the tree builder lines the gated branches up
+# by the gates' own insertion, and the packer's registers still came out up
+# to 200 ps after the mean behind their gates (run 026).
 proc move_late_leaves {root limit reach} {
   set clock [port_clock [[lindex [$root getBTerms] 0] getName]]
   lassign [register_arrivals $clock] - mean
   set nets [tree_nets $root]
-  set leaves {}
+  set movers {}
   dict for {net registers} $nets {
     if {[llength $registers]} {
-      set times [lmap iterm $registers {rise_arrival [db_pin $iterm]}]
-      dict set leaves $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set buffer [driver_of $net]
+      if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+        lappend movers [list [$buffer findITerm A] [mean_arrival $registers] $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      set gated [gated_registers [$iterm getInst]]
+      if {[llength $gated]} {
+        lappend movers [list $iterm [mean_arrival $gated] ""]
+      }
     }
   }
   set moved 0
-  dict for {leaf time} $leaves {
+  foreach mover $movers {
+    lassign $mover input time leaf
     if {$time - $mean <= $limit} continue
-    set buffer [driver_of $leaf]
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
-    set input [$buffer findITerm A]
+    set inst [$input getInst]
     set branch [$input getNet]
     set target [expr {[net_arrival $branch] - ($time - $mean)}]
-    lassign [$buffer getLocation] x y
+    lassign [$inst getLocation] x y
     set best ""
     dict for {net registers} $nets {
       if {$net eq $leaf || $net eq $branch || [llength $registers]} continue
-      if {[dict exists $::leaves_taken $net] && [dict get $::leaves_taken $net] >= 2} continue
+      if {[dict exists $::leaves_taken $net] && [dict get $::leaves_taken $net] >= $::leaves_per_net} continue
       if {abs([net_arrival $net] - $target) > $limit / 4} continue
       set distance [net_distance $net $x $y]
       if {$distance > $reach} continue
@@ -140,13 +183,17 @@ proc move_late_leaves {root limit reach} {
         set nearest $distance
       }
     }
-    if {$best eq ""} continue
+    if {$best eq ""} {
+      puts [format "cts: %s, %.1f ps after the mean of %s, finds no net within reach" \
+        [$inst getName] [expr {$time - $mean}] $clock]
+      continue
+    }
     $input disconnect
     $input connect $best
     dict incr ::leaves_taken $best
     incr moved
     puts [format "cts: %s, %.1f ps after the mean of %s, moved from %s to %s, %.1f um away" \
-      [$buffer getName] [expr {$time - $mean}] $clock [$branch getName] [$best getName] \
+      [$inst getName] [expr {$time - $mean}] $clock [$branch getName] [$best getName] \
       [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
     while {[$branch getITermCount] == 1} {
       set repeater [driver_of $branch]

@@ -28,6 +28,9 @@ set cluster_diameter    40
 set cts_options         {-macro_clustering_size 20 -macro_clustering_max_diameter 40}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set leaf_late_limit     100.0
+# With two a net, the last of the packer's four late leaves found no net
+# near enough and its 20 registers stayed 200 ps after the mean (run 029).
+set leaves_per_net      3
 set hold_margin         10.0
 set cts_setup_margin    5.0
 
