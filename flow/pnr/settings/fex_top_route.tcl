@@ -62,3 +62,8 @@ set route_setup_floor   -200.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
                          DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
+# Detailed route stops after its first pass, as the partition's does. The
+# first pass of run 029 took 95 minutes on six threads and left 16,836
+# violations, and the second had reached 10% after 7 minutes.
+set route_end_iteration 0
