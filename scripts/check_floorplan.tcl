@@ -26,7 +26,7 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 
 set targets {
   fex_stripe {
-    utilization      {45 62}
+    utilization      {core 49 58}
     outline_ratio    {1.0 1.5}
     max_slvt         28.0
     max_layer        M6
@@ -37,7 +37,7 @@ set targets {
     pin_sides        {* top}
   }
   fex_top {
-    utilization      {0 70}
+    utilization      {free 0 70}
     outline_ratio    {3.3 3.7}
     max_slvt         28.0
     max_layer        M7
@@ -122,12 +122,24 @@ foreach inst $macros {
   set box [$inst getBBox]
   set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
-lassign [dict get $target utilization] low high
+# The partition counts its SRAMs with the cells over the whole core, as the
+# plan derives its outline. The top counts its own cells over the core that
+# its macros and partitions leave free.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign [dict get $target utilization] basis low high
+if {$basis eq "core"} {
+  set used_area [expr {$cell_area + $macro_area}]
+  set base_area $core_area
+  set base_name "core area, macros included"
+} else {
+  set used_area $cell_area
+  set base_area [expr {$core_area - $macro_area}]
+  set base_name "free core area"
+}
+set utilization [expr {100.0 * $used_area / $base_area}]
 item utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of the free core area (%.0f of %.0f um2), target %s to %s%%" \
-    $utilization $cell_area $free_area $low $high]
+  [format "%.1f%% of the %s (%.0f of %.0f um2), target %s to %s%%" \
+    $utilization $base_name $used_area $base_area $low $high]
 
 # Fill and decap cells are left out of the utilization and the Vt count.
 set slvt 0

@@ -71,6 +71,11 @@ name     = "ring_rst_n"
 input_ns = [0.0, 3.7]
 
 [[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]

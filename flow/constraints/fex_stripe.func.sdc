@@ -28,10 +28,13 @@ source $sdc_dir/fex_stripe.ports.sdc
 # Scan
 # ============================================================================
 
-# Chain ends are read by nobody in functional mode. The output delays give
-# each port its chain's clock, so the last flip-flop of a chain is timed to
-# its port like any other output.
-set_output_delay {*}$core_clock 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$ring_clock 0 [get_ports {scan_out[3]}]
+# Chain ends are read by nobody in functional mode. They keep the budget of
+# the other outputs of their chain's clock, so the last flip-flop of a chain
+# is timed to its port like any other output and needs no exception.
+set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_clock -max $core_outside $core_chain_ends
+set_output_delay {*}$core_clock -min 0             $core_chain_ends
+set_output_delay {*}$ring_clock -max $ring_outside [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_clock -min 0             [get_ports {scan_out[3]}]
 
 source $sdc_dir/fex_stripe.crossings.sdc

@@ -124,7 +124,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set needed_area [expr {$macro_area + $cell_area / $target_utilization}]
+# The partition's utilization counts its SRAMs with the cells, as the
+# plan's outline derivation does. The top's counts its own cells over the
+# band left beside the partitions.
+if {$level eq "fex_stripe"} {
+  set needed_area [expr {($macro_area + $cell_area) / $target_utilization}]
+} else {
+  set needed_area [expr {$macro_area + $cell_area / $target_utilization}]
+}
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # ----------------------------------------------------------------------------

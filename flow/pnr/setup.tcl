@@ -71,7 +71,8 @@ proc set_wire_model {} {
   set_wire_rc -clock -layer M5
 }
 
-# Standard cells, taps included, over the core area that macros leave free.
+# Standard cells and taps with macros over the core, and cells alone over
+# the core that macros leave free.
 proc report_utilization {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -87,8 +88,10 @@ proc report_utilization {} {
     }
   }
   set core [$block getCoreArea]
-  set free [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $macros}]
-  puts [format "utilization %.1f%% of the free core area (cells %.0f um2, free %.0f um2)" \
+  set area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set free [expr {$area - $macros}]
+  puts [format "utilization %.1f%% of the core with macros (%.0f um2 of %.0f um2), cells %.1f%% of the free core (%.0f um2 of %.0f um2)" \
+    [expr {100 * ($cells + $macros) / $area}] [expr {$cells + $macros}] $area \
     [expr {100 * $cells / $free}] $cells $free]
 }
 

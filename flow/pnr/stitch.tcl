@@ -208,6 +208,15 @@ dict for {number flops} [lsort -stride 2 -integer -index 0 $chains] {
   set load [tie_load scan_out\[$number\]]
   $load disconnect
   $load connect $previous
+
+  # The chain input had no load when the ports were buffered, so it gets
+  # its port buffer here, at the pin.
+  set port [$block findBTerm scan_in\[$number\]]
+  set port_box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $scan_in_buffer -net [get_nets [string map {[ \[ ] \]} [[$port getNet] getName]]] \
+    -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
+    -buffer_name scan_in_buffer_$number
   puts [format "scan: chain %d on %s, %d flops, %.0f um, %s to %s, scan_out inverted %d times" \
     $number [dict get $chain_clocks $number] [llength $flops] \
     [expr {$length / double([$block getDbUnitsPerMicron])}] \

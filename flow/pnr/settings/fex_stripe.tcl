@@ -12,8 +12,10 @@ set block_libs    {SS {} FF {}}
 # Outline
 # ----------------------------------------------------------------------------
 
+# Utilization counts the SRAMs with the cells. The aspect ratio puts the
+# top, four partitions wide with the north band above, at about 3.5:1.
 set target_utilization  0.52
-set aspect_ratio        1.37
+set aspect_ratio        1.26
 set core_margin         1.08
 set min_pin_gap         40.0
 

@@ -10,6 +10,7 @@
 set chain_clocks        {0 clk 1 clk 2 clk 3 ring_clk}
 set chain_band          2.7
 set leaf_band           20.0
+set scan_in_buffer      BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -44,11 +45,3 @@ set route_setup_floor   -35.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
                          DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
-
-# Detailed route stops after its first pass (pass 0; the router counts its
-# passes from 0, and the bound names the last). That pass leaves some 37,000
-# violations on M2 to M4 (run 025), and the second had not reached 20%
-# after 40 minutes on 11 threads, so a routed database with its violations
-# listed is the most this level gives until their cause is found. The ECO
-# stage's routing keeps the same bound.
-set route_end_iteration 0

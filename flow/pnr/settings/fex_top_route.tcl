@@ -10,6 +10,7 @@
 set chain_clocks        {16 clk 17 ring_clk}
 set chain_band          2.7
 set leaf_band           20.0
+set scan_in_buffer      BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
