@@ -19,6 +19,8 @@ foreach master $fill_masters {
     lappend fillers $twin
   }
 }
+# Fill closes the padding between cells.
+set_placement_padding -global -left 0 -right 0
 filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose

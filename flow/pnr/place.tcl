@@ -49,6 +49,11 @@ puts "repair: [expr {[clock seconds] - $start}] s"
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# Cells keep a site free on each side from here on, so that neighbours do
+# not crowd each other's pin access on M1 and M2. Detailed route left most
+# of its violations on M2 (end-of-line keep-outs, shorts) in dense logic
+# where cells abutted (runs 025 and 028).
+set_placement_padding -global -left 1 -right 1
 set start [clock seconds]
 detailed_placement
 optimize_mirroring

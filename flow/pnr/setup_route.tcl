@@ -24,6 +24,9 @@ if {[llength $corners] > 1} {
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The padding of placement (place.tcl) holds at every later legalization.
+set_placement_padding -global -left 1 -right 1
+
 # Runs repeat exactly only at one thread count: THREADS from make, else 4.
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

@@ -38,3 +38,4 @@ export ADDER_MAP_FILE          =
 # synchronizers, and the placer sees the data path units.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = $(FEX_ROOT)/flow/synth/keep_array_names.tcl
