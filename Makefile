@@ -69,7 +69,7 @@ RTL_fex_top    := $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/stripe/*.s
 # The top reads the partition's abstract and slow view once the layout
 # stages have written them (STRIPE_LEF and STRIPE_LIB_SS of flow/pnr.mk).
 INPUTS_fex_stripe  = $(RTL_fex_stripe) $(CONFIG_fex_stripe) flow/synth/keep_array_names.tcl
-INPUTS_fex_top     = $(RTL_fex_top) $(CONFIG_fex_top) flow/top/blackbox.tcl \
+INPUTS_fex_top     = $(RTL_fex_top) $(CONFIG_fex_top) flow/top/blackbox.tcl flow/synth/keep_array_names.tcl \
                      $(wildcard $(STRIPE_LEF) $(STRIPE_LIB_SS))
 
 .PHONY: synth-stripe synth-top FORCE

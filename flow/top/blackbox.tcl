@@ -14,3 +14,6 @@ foreach line [split [tee -q -s result.string dump t:fex_stripe] "\n"] {
 foreach name [dict keys $names] {
   setparam -unset $name t:fex_stripe
 }
+
+# Array registers keep their RTL names, as in the partition
+source [file join [file dirname [info script]] .. synth keep_array_names.tcl]
