@@ -781,6 +781,10 @@ macros that is about 18,800 um2, and at 52% utilization the core is about
 36,000 um2 (about 222 x 162 um). The outline is fixed at RTL freeze from the
 measured cell area. Four partitions of 222 um and three channels of 12 um
 give 924 um, and with the north band of 96 um the top is about 936 x 262 um.
+The frozen netlist holds 77,717 cells, nearly three times the estimate,
+and 12,867 um2 once placed with its scan flip-flops and taps, so the core is
+50,419 um2 and its die 253.2 x 203.0 um at an aspect ratio of 1.26, which
+keeps the top near 3.5:1 (about 1,050 x 302 um).
 
 15.1 Partition port budgets
 ---------------------------

@@ -48,3 +48,13 @@ set route_setup_floor   -60.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                          DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
                          DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
+# Detailed route stops after its first pass (pass 0; the router counts its
+# passes from 0, and the bound names the last). That pass leaves some 37,000
+# violations on M2 to M4 (run 025), and the second had not reached 20%
+# after 40 minutes on 11 threads. Neither a core with the SRAMs counted nor
+# a free site beside each cell changed that much: 16,233 violations at 80%
+# of the first pass of run 031 against 19,878 in run 028. A routed database
+# with its violations listed is the most this level gives until their cause
+# is found. The ECO stage's routing keeps the same bound.
+set route_end_iteration 0
