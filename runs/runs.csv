@@ -27,5 +27,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 026,fex_top,global route (stopped at the floor),frozen netlist; partition views from run 025's tree; own trunks to the partitions' clock pins,,-0.1380,-8.933,-0.0744,0,,,trunks put the partitions' registers within 13 ps of the top registers' mean; top registers 709 to 960 ps (mean 771) after the tree; packer up to 200 ps after the mean; 276 failing endpoints (record 026)
 027,fex_top,clock tree (trial),run 026 placement; late-leaf limit 50 ps,,-0.1807,-6.642,,,,,setup before repair -180.7 ps against -157.1 ps at 100 ps; not kept (record 026)
 028,fex_stripe,GDS (route bounded to its first pass),frozen netlist; as run 025,78116,-0.0537,-0.633,-0.0128,0,32284,,detailed route 49.6 min on 11 threads bounded to pass 0; routed and extracted before repair (ECO repair left out while the route is bounded: its routing pass stopped on DRT-1231); 0 antenna violations; scan shift through all 16040 flops of the routed netlist passes; views from the routed database (clock tree path 179.6 ps at the slow corner); signoff run in full (record 024)
+029,fex_top,detailed route (first pass killed at 90%),frozen RTL; partition views from run 028's routed database; late clock gates move like late leaves; three moved leaves a net,,-0.1639,-2.247,-0.0283,0,,,figures at global route after repair; top clk registers 539 to 671 ps after the tree (run 026: 709 to 960); after the tree -25.8 ps setup and 4386 hold buffers; first detailed pass 16836 violations in 95 min on 6 threads; bounded rerun on 12 threads killed for memory at 90% (10324 violations) (record 029)
 030,fex_stripe,detailed route (stopped),frozen netlist; core from 52% utilization with the SRAMs counted (253.6 x 203.0 um); port buffers on the chain inputs,78116,-0.0441,-0.4766,-0.0163,0,,12909,figures at global route after repair (floor -35 ps not met); after the tree -38.1 ps setup and 3112 hold buffers; global placement minimum feasible density 0.50 against 0.80 in run 028; first detailed pass 6684 violations at 50% when stopped to free memory (record 030)
 031,fex_stripe,detailed route (stopped),frozen RTL; synthesis keeps array registers' names; a free site beside each cell from the repair on; outline as run 030 (253.2 x 203.0 um),77717,-0.0258,-0.1589,-0.0118,0,,12867,figures at global route after repair; after the tree -1.4 ps setup and 3943 hold buffers; first detailed pass 16233 violations at 80% after 70 min on 6 threads (run 028: 19878) when stopped to free memory for the top (record 030)

@@ -13,19 +13,25 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 
 ![Partition after routing, run 028 (metal layers)](runs/pnr/fex_stripe_route.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The partition
-is routed to GDS with hand-off views (run 028), but detailed routing is
-bounded to the router's first pass, which leaves 32,284 violations on M2 to
-M4: its second pass does not converge (runs 025 and 028, record 024). Its
+**Status: not signed off.** The RTL is frozen (see below). The last
+routed partition (run 028, core 229.8 x 168.5 um) has GDS, hand-off views
+and a full sign-off run, but its detailed route is bounded to the router's
+first pass, which leaves 32,284 violations on M2 to M4 (record 024). Its
 routed timing is -53.7 ps at the slow corner and -12.8 ps of hold at the
 fast corner, since the ECO repair is left out while the route is bounded.
-The top has its own clock trunks to the partitions, which put the
-partitions' registers within 13 ps of the top registers' mean (run 026),
-but its own register tree spreads over 250 ps and global route stops at
--138 ps on the partition's tree-stage views (record 026). The top has no
-detailed route, GDS or views yet, so `make route-top`, `make views-top`,
-`make flat-timing`, `make scan-shift-top` and `make signoff` do not run to
-their end. Open items are listed in `signoff/pending`.
+The partition's core now counts its SRAMs at 52% utilization, as the
+specification derives it (253.2 x 203.0 um), synthesis keeps the array
+registers' names, and cells keep a free site on each side. Run 031 reaches
+global route at -25.8 ps with no overflow, but its first detailed pass has
+as many violations as before, so the route stays bounded (record 030).
+These changes are not yet through detailed route, views or sign-off. The
+top's register tree now lies within 132 ps (run 029, record 029), and its
+global route on the views of run 028 ends at -163.9 ps, set by hold buffers
+on the descriptor port. Its first detailed pass took 95 minutes, and the
+top has no GDS, views, flat timing, top scan shift or top sign-off run yet,
+so `make route-top`, `make views-top`, `make flat-timing`,
+`make scan-shift-top` and `make signoff` do not run to their end. Open
+items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,8 +43,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition +7.5 ps after the tree, -27.6 ps at global route, -53.7 ps routed and extracted (no ECO repair); top -138.0 ps at global route on the partition's tree-stage views | runs 025, 026, 028 |
-| Hold at the fast corner | met | partition -12.8 ps routed and extracted (no ECO repair); top -74.4 ps at global route | runs 026, 028 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition routed and extracted -53.7 ps (no ECO repair, run 028); on the new outline -1.4 ps after the tree and -25.8 ps at global route (run 031); top -163.9 ps at global route on the routed partition views (run 029) | runs 028, 029, 031 |
+| Hold at the fast corner | met | partition -12.8 ps routed and extracted (no ECO repair, run 028), -11.8 ps at global route (run 031); top -28.3 ps at global route (run 029) | runs 028, 029, 031 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,040 scan flops on four chains (5,304 x 3 on clk, 128 on ring_clk), shift simulation passes on the routed netlist; top: chains 16 and 17 stitched, not simulated | runs 020, 028 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -46,9 +52,9 @@ is an estimate.
 | Bank address to Haar response | at most 6 cycles, every response | 6 (largest over every response) | bench, every run |
 | Cycles per keypoint | 400 / LANES | 80 at LANES = 5 | bench workload |
 | Descriptors against the model | equal | all equal in eleven runs | bench |
-| Partition cells | about 27,000 (estimate); size check at most 81,000 | 78,116 after synthesis | run 017 |
+| Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
 | Top cells | about 15,000 (estimate); size check at most 45,000 | 28,795 after synthesis | run 020 |
-| Partition utilization | 52% | 52.3% of the free core, 229.8 x 168.5 um | run 017 |
+| Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (34.7% of the free core), 253.2 x 203.0 um | run 031 |
 | Top outline | about 3.5:1 | 955.6 x 267.8 um, 3.57:1 | run 020 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.46% at 133.5 mW on the bench workload (estimate: SRAM views typical only); top not analysed | run 028 |
@@ -66,10 +72,13 @@ fixed from the measured areas below.
 
 | Level | Cells after synthesis | Standard-cell area | Macros | Outline |
 |---|---|---|---|---|
-| `fex_stripe` | 78,116 | 11,434 um2 after synthesis, 12,823 um2 placed with scan flops and taps (52.3% of the free core) | 19 x fakeram_256x64 | 229.8 x 168.5 um |
+| `fex_stripe` | 77,717 | 11,159 um2 after synthesis, 12,867 um2 placed with scan flops and taps (52.0% of the core with the SRAMs) | 19 x fakeram_256x64 | 253.2 x 203.0 um |
 | `fex_top` (own logic) | 28,795 | 6,111 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 955.6 x 267.8 um |
 
-Figures from runs 017 (partition) and 020 (top).
+Figures from runs 031 (partition) and 020 (top). The partition's outline
+was fixed again after run 028, when its utilization came to count the SRAMs
+as the specification's derivation does. The top's outline follows from it
+at the next top run (about 1,050 x 302 um).
 
 ## Building
 
