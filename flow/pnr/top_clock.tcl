@@ -138,10 +138,47 @@ proc mean_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Registers that capture an input port: the port's budget counts from the
+# mean arrival, and its minimum delay is zero. A late capture register asks
+# the hold repair for that lateness in buffers on top of the derates, which
+# the setup budget then pays: desc_tready reached the packer's registers
+# 35 to 60 ps after the mean and its paths took up to eleven hold buffers
+# (run 029). Endpoints are gathered before any arrival is read, since a
+# later timing update frees the paths found.
+proc port_capture_registers {patterns} {
+  set ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend ports $port
+        break
+      }
+    }
+  }
+  if {![llength $ports]} {
+    error "cts: no input port matches $patterns"
+  }
+  set paths [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set pins [lmap path $paths {get_property $path endpoint}]
+  set found {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set found [[$iterm getInst] getName] 1
+    }
+  }
+  return $found
+}
+
 # A late clock gate moves like a leaf buffer, by its clock pin, and takes
 # its whole gated branch along: the tree builder lines the gated branches up
 # by the gates' own insertion, and the packer's registers still came out up
-# to 200 ps after the mean behind their gates (run 026).
+# to 200 ps after the mean behind their gates (run 026). A leaf or gate that
+# clocks a port's capture register aims first at port_lead before the mean,
+# where its registers lie more than port_tolerance after that aim, and takes
+# a net that puts them within port_tolerance of it.
 proc move_late_leaves {root limit reach} {
   set clock [port_clock [[lindex [$root getBTerms] 0] getName]]
   lassign [register_arrivals $clock] - mean
@@ -151,7 +188,8 @@ proc move_late_leaves {root limit reach} {
     if {[llength $registers]} {
       set buffer [driver_of $net]
       if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-        lappend movers [list [$buffer findITerm A] [mean_arrival $registers] $net]
+        lappend movers [list [$buffer findITerm A] [mean_arrival $registers] $net \
+          [port_count $registers] $registers]
       }
     }
     foreach iterm [$net getITerms] {
@@ -159,42 +197,78 @@ proc move_late_leaves {root limit reach} {
       if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       set gated [gated_registers [$iterm getInst]]
       if {[llength $gated]} {
-        lappend movers [list $iterm [mean_arrival $gated] ""]
+        lappend movers [list $iterm [mean_arrival $gated] "" [port_count $gated] $gated]
       }
     }
   }
+  # The latest first, so that they find their nets free
+  set movers [lsort -real -decreasing -index 1 $movers]
   set moved 0
   foreach mover $movers {
-    lassign $mover input time leaf
-    if {$time - $mean <= $limit} continue
+    lassign $mover input time leaf ports registers
+    # Aims in order: before the mean for port registers, the mean for a
+    # late leaf
+    set aims {}
+    if {$ports && $time - ($mean - $::port_lead) > $::port_tolerance} {
+      lappend aims [expr {$mean - $::port_lead}] $::port_tolerance
+    }
+    if {$time - $mean > $limit} {
+      lappend aims $mean [expr {$limit / 4}]
+    }
+    if {![llength $aims]} continue
     set inst [$input getInst]
     set branch [$input getNet]
-    set target [expr {[net_arrival $branch] - ($time - $mean)}]
     lassign [$inst getLocation] x y
+    # Candidates whose driver's arrival, less the branch's, would put the
+    # registers within twice the window of the aim, nearest first. The
+    # wire to a net farther away and its new load make that estimate err
+    # by up to 40 ps, so each is tried in turn, and the first whose
+    # registers land within the window is kept.
+    set candidates {}
+    foreach {aim window} $aims {
+      set target [expr {[net_arrival $branch] - ($time - $aim)}]
+      set found {}
+      dict for {net loads} $nets {
+        if {$net eq $leaf || $net eq $branch || [llength $loads]} continue
+        if {[dict exists $::leaves_taken $net] && [dict get $::leaves_taken $net] >= $::leaves_per_net} continue
+        if {abs([net_arrival $net] - $target) > 2 * $window} continue
+        set distance [net_distance $net $x $y]
+        if {$distance > $reach} continue
+        lappend found [list $net $distance $aim $window]
+      }
+      lappend candidates {*}[lrange [lsort -real -index 1 $found] 0 [expr {$::move_trials - 1}]]
+    }
     set best ""
-    dict for {net registers} $nets {
-      if {$net eq $leaf || $net eq $branch || [llength $registers]} continue
-      if {[dict exists $::leaves_taken $net] && [dict get $::leaves_taken $net] >= $::leaves_per_net} continue
-      if {abs([net_arrival $net] - $target) > $limit / 4} continue
-      set distance [net_distance $net $x $y]
-      if {$distance > $reach} continue
-      if {$best eq "" || $distance < $nearest} {
+    foreach candidate $candidates {
+      lassign $candidate net distance aim window
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set offset [expr {[mean_arrival $registers] - $aim}]
+      if {abs($offset) <= $window} {
         set best $net
         set nearest $distance
+        break
       }
+      $input disconnect
+      $input connect $branch
     }
     if {$best eq ""} {
-      puts [format "cts: %s, %.1f ps after the mean of %s, finds no net within reach" \
-        [$inst getName] [expr {$time - $mean}] $clock]
+      if {[llength $candidates]} {
+        estimate_parasitics -placement
+      }
+      puts [format "cts: %s, %.1f ps after the mean of %s%s, finds no net within reach (%d tried)" \
+        [$inst getName] [expr {$time - $mean}] $clock [expr {$ports ? ", $ports port registers" : ""}] \
+        [llength $candidates]]
       continue
     }
-    $input disconnect
-    $input connect $best
     dict incr ::leaves_taken $best
+    lappend ::moved_leaves [list [$inst getName] $clock $registers]
     incr moved
-    puts [format "cts: %s, %.1f ps after the mean of %s, moved from %s to %s, %.1f um away" \
-      [$inst getName] [expr {$time - $mean}] $clock [$branch getName] [$best getName] \
-      [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    puts [format "cts: %s, %.1f ps after the mean of %s%s, moved from %s to %s, %.1f um away, %+.1f ps from its aim" \
+      [$inst getName] [expr {$time - $mean}] $clock [expr {$ports ? ", $ports port registers" : ""}] \
+      [$branch getName] [$best getName] \
+      [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}] $offset]
     while {[$branch getITermCount] == 1} {
       set repeater [driver_of $branch]
       if {$repeater eq "" || ![string match BUF* [[$repeater getMaster] getName]]} break
@@ -208,16 +282,61 @@ proc move_late_leaves {root limit reach} {
   return $moved
 }
 
+# Port capture registers among iterms
+proc port_count {iterms} {
+  set count 0
+  foreach iterm $iterms {
+    if {[dict exists $::port_registers [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Capture registers of the ports, from the mean of their clock: count,
+# earliest, latest
+proc port_offsets {clock} {
+  lassign [register_arrivals $clock] - mean
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![dict exists $::port_registers [$inst getName]]} continue
+    lappend times [expr {[rise_arrival $pin] - $mean}]
+  }
+  if {![llength $times]} {
+    return "none"
+  }
+  set sorted [lsort -real $times]
+  return [format "%d from %+.1f to %+.1f ps" [llength $times] [lindex $sorted 0] [lindex $sorted end]]
+}
+
 if {[info exists leaf_late_limit]} {
   set leaves_taken {}
+  set moved_leaves {}
   estimate_parasitics -placement
+  set port_registers [port_capture_registers $port_capture_inputs]
+  set roots {}
   foreach port [$block getBTerms] {
     set root [$port getNet]
     if {$root ne "NULL" && [$root getSigType] eq "CLOCK"} {
-      move_late_leaves $root $leaf_late_limit [expr {3 * $cluster_diameter * $dbu}]
+      dict set roots $root [port_clock [$port getName]]
     }
   }
+  dict for {root clock} $roots {
+    puts "cts: $clock capture registers of the ports before the moves: [port_offsets $clock]"
+  }
+  dict for {root clock} $roots {
+    move_late_leaves $root $leaf_late_limit [expr {3 * $cluster_diameter * $dbu}]
+  }
   estimate_parasitics -placement
+  foreach moved $moved_leaves {
+    lassign $moved name clock registers
+    lassign [register_arrivals $clock] - mean
+    puts [format "cts: %s now %+.1f ps from the mean of %s" $name [expr {[mean_arrival $registers] - $mean}] $clock]
+  }
+  dict for {root clock} $roots {
+    puts "cts: $clock capture registers of the ports after the moves: [port_offsets $clock]"
+  }
 }
 
 # ----------------------------------------------------------------------------

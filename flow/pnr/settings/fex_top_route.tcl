@@ -32,6 +32,16 @@ set leaf_late_limit     100.0
 # With two a net, the last of the packer's four late leaves found no net
 # near enough and its 20 registers stayed 200 ps after the mean (run 029).
 set leaves_per_net      3
+# Registers that capture these inputs are clocked near the mean or before
+# it, since their budgets' zero minimum delay counts from it
+# (top_clock.tcl). Sign-off holds registers on port paths to 30 ps of the
+# mean. The ring's inputs have budgets to spare and its registers lay
+# within 14 ps of their mean (run 029).
+set port_capture_inputs {pix_t* desc_tready}
+set port_lead           5.0
+set port_tolerance      12.0
+# Nets tried for each leaf and aim, nearest first
+set move_trials         3
 set hold_margin         10.0
 set cts_setup_margin    5.0
 
