@@ -239,24 +239,42 @@ proc move_late_leaves {root limit reach} {
       lappend candidates {*}[lrange [lsort -real -index 1 $found] 0 [expr {$::move_trials - 1}]]
     }
     set best ""
+    set fallback ""
     foreach candidate $candidates {
       lassign $candidate net distance aim window
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
-      set offset [expr {[mean_arrival $registers] - $aim}]
+      set arrival [mean_arrival $registers]
+      set offset [expr {$arrival - $aim}]
+      $input disconnect
+      $input connect $branch
       if {abs($offset) <= $window} {
         set best $net
         set nearest $distance
         break
       }
+      # Missing every window, the move that brings the registers nearest
+      # the mean is kept where it gains 10 ps at least and puts them no
+      # more than 25 ps before it.
+      set late [expr {$arrival - $mean}]
+      if {$late >= -25.0 && $late < $time - $mean - 10.0 &&
+          ($fallback eq "" || abs($late) < abs([lindex $fallback 2]))} {
+        set fallback [list $net $distance $late $aim]
+      }
+    }
+    if {$best eq "" && $fallback ne ""} {
+      lassign $fallback best nearest late aim
+      set offset [expr {$late + $mean - $aim}]
+    }
+    if {$best ne ""} {
       $input disconnect
-      $input connect $branch
+      $input connect $best
+    }
+    if {[llength $candidates]} {
+      estimate_parasitics -placement
     }
     if {$best eq ""} {
-      if {[llength $candidates]} {
-        estimate_parasitics -placement
-      }
       puts [format "cts: %s, %.1f ps after the mean of %s%s, finds no net within reach (%d tried)" \
         [$inst getName] [expr {$time - $mean}] $clock [expr {$ports ? ", $ports port registers" : ""}] \
         [llength $candidates]]
