@@ -3,6 +3,10 @@
 # ============================================================================
 
 include = "signoff/fex_stripe.limits.toml"
+# Each tool's time-out, three times the default: the gate-level workload
+# of the power check ran past its own after 40 minutes on a loaded machine
+# (run 028).
+patience = 3
 design  = "designs/fex_stripe.json"
 
 [files]
