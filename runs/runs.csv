@@ -30,3 +30,5 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 029,fex_top,detailed route (first pass killed at 90%),frozen RTL; partition views from run 028's routed database; late clock gates move like late leaves; three moved leaves a net,,-0.1639,-2.247,-0.0283,0,,,figures at global route after repair; top clk registers 539 to 671 ps after the tree (run 026: 709 to 960); after the tree -25.8 ps setup and 4386 hold buffers; first detailed pass 16836 violations in 95 min on 6 threads; bounded rerun on 12 threads killed for memory at 90% (10324 violations) (record 029)
 030,fex_stripe,detailed route (stopped),frozen netlist; core from 52% utilization with the SRAMs counted (253.6 x 203.0 um); port buffers on the chain inputs,78116,-0.0441,-0.4766,-0.0163,0,,12909,figures at global route after repair (floor -35 ps not met); after the tree -38.1 ps setup and 3112 hold buffers; global placement minimum feasible density 0.50 against 0.80 in run 028; first detailed pass 6684 violations at 50% when stopped to free memory (record 030)
 031,fex_stripe,detailed route (stopped),frozen RTL; synthesis keeps array registers' names; a free site beside each cell from the repair on; outline as run 030 (253.2 x 203.0 um),77717,-0.0258,-0.1589,-0.0118,0,,12867,figures at global route after repair; after the tree -1.4 ps setup and 3943 hold buffers; first detailed pass 16233 violations at 80% after 70 min on 6 threads (run 028: 19878) when stopped to free memory for the top (record 030)
+032,fex_stripe,GDS (route bounded to its first pass),frozen RTL; run 031 up to global route (same inputs); route bounded to pass 0 on 11 threads,77717,-0.0512,-0.2449,-0.0099,0,29589,13489,detailed route pass 0 in 38 min on 11 threads (32 GB); routed and extracted before repair (ECO repair left out while the route is bounded); 0 antenna violations; views one corner a session (clock tree path 291.8 ps at SS); scan shift through all 16039 flops of the routed netlist passes; layout check passes (53.2% with SRAMs)
+034,fex_stripe,global route (trial),run 032's tree; global-route adjustments M2 0.50 M3 0.45 M4 0.30 (M5 and M6 0.25) against 0.35 0.30 0.25,77717,-0.4127,-31.22,-0.0652,0,,,no overflow; before repair -759.9 ps (TNS -42174) against -114.8 in run 031; after repair -412.7 ps; worst path from SRAM bank 12 through a detoured AOI221 stage of 463 ps in u_buffer; stopped at the -60 ps floor; not kept (record 032)
