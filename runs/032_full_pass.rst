@@ -87,8 +87,8 @@ The three failures are pending rows that nothing fails under any more:
   delay that the configuration does not give.
 - record: this run's figures are recorded.
 
-Those rows are removed; the run is then open, with every other miss on its
-pending row. Figures: static drop 0.43% (2.99 mV) against 1.5%, 133.4 mW
+Those rows are removed, so that each item still failing has its pending row;
+the run has not been repeated since. Figures: static drop 0.43% (2.99 mV) against 1.5%, 133.4 mW
 on the workload (typical corner; SRAM power from typical-only views, an
 estimate), 516 DRC markers under 11 rules, clock slew 113.2 ps at TT on 10
 of 16,039 clock pins, setup -51.2 ps at SS, hold -9.9 ps at FF, shift hold
