@@ -20,6 +20,9 @@ STRIPE_LEF     := $(STRIPE_DIR)/fex_stripe.lef
 STRIPE_LIB_SS  := $(STRIPE_DIR)/fex_stripe_SS.lib
 STRIPE_LIB_FF  := $(STRIPE_DIR)/fex_stripe_FF.lib
 STRIPE_VIEWS   := $(STRIPE_LEF) $(STRIPE_LIB_SS) $(STRIPE_LIB_FF)
+# The typical view serves the top's sign-off only; the top's stages run at
+# the slow and fast corners and hash the views above.
+STRIPE_LIB_TT  := $(STRIPE_DIR)/fex_stripe_TT.lib
 
 # ============================================================================
 # Stages
@@ -119,6 +122,9 @@ $(STRIPE_LIB_SS) $(STRIPE_LEF) &: $(STRIPE_DIR)/abstract.sha256
 $(STRIPE_LIB_FF): $(STRIPE_DIR)/abstract.sha256
 	$(call run_openroad,$(ENV_stripe) CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_FF.log)
 
+$(STRIPE_LIB_TT): $(STRIPE_DIR)/abstract.sha256
+	$(call run_openroad,$(ENV_stripe) CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),$(PNR_DIR)/abstract.tcl,$(STRIPE_DIR)/abstract_TT.log)
+
 # The top's hand-off views, from its routed database
 TOP_VIEWS := $(TOP_DIR)/fex_top.lef $(TOP_DIR)/fex_top_SS.lib $(TOP_DIR)/fex_top_FF.lib
 
@@ -157,7 +163,7 @@ CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -exit s
 
 pnr-stripe: $(STRIPE_DIR)/4_place.odb
 
-abstract-stripe: $(STRIPE_VIEWS)
+abstract-stripe: $(STRIPE_VIEWS) $(STRIPE_LIB_TT)
 
 views-top: $(TOP_VIEWS)
 

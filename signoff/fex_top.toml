@@ -42,7 +42,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "fex_stripe"
 lef  = "build/stripe/fex_stripe.lef"
 gds  = "build/stripe/6_final.gds"
-lib  = { slow = "build/stripe/fex_stripe_SS.lib", fast = "build/stripe/fex_stripe_FF.lib" }
+lib  = { slow = "build/stripe/fex_stripe_SS.lib", typical = "build/stripe/fex_stripe_TT.lib", fast = "build/stripe/fex_stripe_FF.lib" }
 
 # ============================================================================
 # Port budgets

@@ -25,6 +25,23 @@ filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 
+# Verilog gives nets and instances one namespace, and a netlist that uses a
+# name for both stops Yosys. The top's trunk buffers named their output
+# nets as themselves (run 033); such a net takes a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from an instance of the same name"
+
 write_stage 6_final
 
 # The stream takes the DEF without routing obstructions.

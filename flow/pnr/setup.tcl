@@ -47,7 +47,16 @@ foreach vt $vt_list {
 foreach ram $ram_masters {
   read_liberty $lib_dir/$ram.lib
 }
-foreach lib [dict get $block_libs $corner] {
+# A level without blocks has none at any corner, and its typical view (for
+# the level above) is written at a corner that its stages never run.
+if {[dict exists $block_libs $corner]} {
+  set corner_block_libs [dict get $block_libs $corner]
+} elseif {[llength [concat {*}[dict values $block_libs]]] == 0} {
+  set corner_block_libs {}
+} else {
+  error "setup: no block view for corner $corner"
+}
+foreach lib $corner_block_libs {
   read_liberty $lib
 }
 
