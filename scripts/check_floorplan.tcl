@@ -376,13 +376,18 @@ foreach bterm [$block getBTerms] {
 item pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above [dict get $target max_layer] [lrange $high_pins 0 3]"
 item supply_pins [expr {$supply_pins > 0}] "$supply_pins supply pin shapes on [dict get $target supply_layer]"
 
+# A routed net's wire is read by its decoder: each path, junction and
+# short names the layer that its segments run on.
 set high_wires {}
+set segment_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op ni $segment_ops} continue
+      if {[[$decoder getLayer] getRoutingLevel] > $limit} {
         lappend high_wires [$net getName]
         break
       }

@@ -78,15 +78,54 @@ set_propagated_clock [all_clocks]
 # Report
 # ----------------------------------------------------------------------------
 
-report_parasitic_annotation > $::env(REPORT)
+# The tree builder's dummy loads (clkload*) drive no net, and extraction
+# has nothing to give them: an unannotated driver counts only where its
+# output reaches a load. A partly annotated driver always counts.
+report_parasitic_annotation -report_unannotated > $::env(REPORT)
 set file [open $::env(REPORT)]
 set annotation [read $file]
 close $file
 if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
   fail "no count of unannotated drivers in the annotation report"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics, see $::env(REPORT)"
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
+  fail "no count of partially unannotated drivers in the annotation report"
+}
+set listed 0
+set loaded {}
+set inside 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set inside 1
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    set inside 0
+  }
+  set name [string trim $line]
+  if {!$inside || $name eq ""} continue
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "unannotated driver $name not found in the design"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
+if {$listed != $unannotated} {
+  fail "$listed unannotated drivers listed against $unannotated counted"
+}
+puts "flat $corner: $unannotated unannotated drivers, [expr {$unannotated - [llength $loaded]}] of them without loads"
+if {[llength $loaded] > 0} {
+  fail "[llength $loaded] drivers with loads but without parasitics, first [lrange $loaded 0 4], see $::env(REPORT)"
+}
+if {$partial > 0} {
+  fail "$partial drivers partly without parasitics, see $::env(REPORT)"
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(REPORT)
