@@ -48,7 +48,9 @@ The worst routed setup path runs from ``u_describer/u_control/haar_select[0]``
 to ``u_describer/u_store``: one stage of its fan-out buffer tree takes
 170 ps after routing, which the ECO repair would have resized had it run.
 
-Own checks on the routed partition: the layout check passes (53.2% of the
+Own checks on the routed partition: the layout check passes once its
+wire_layers item reads routed wires by their decoder (it had stopped there
+on a method that dbWire lacks; fixed in this run) (53.2% of the
 core with the SRAMs, 15.9% SLVT, channels, pins, layers), and the shift
 simulation passes through all 16,039 scan flops of the routed netlist. The
 views were written one corner a session (clock tree path 172.7 to 291.8 ps
@@ -151,3 +153,73 @@ AND gate of ``desc_tvalid`` at the east edge through twelve repeaters
 (about 560 ps of wire). One register gates ports at both ends of a die
 about 1,050 um wide; a copy of it at the east edge, in the RTL, is the
 fix, and it is not made in this run.
+
+The top's global route (28,834 cells after synthesis; die 1,048.9 x
+302.4 um, from the partition's outline) and its first detailed pass
+(65 minutes on 8 threads):
+
+.. code-block:: text
+
+   global route SS: setup worst -197.2 TNS -4725.5, hold worst 15.4 ps
+   global route FF: setup worst -40.3 TNS -40.3, hold worst -36.6 ps
+   6_route: 3908 s
+   detailed route: 17429 violations
+   routed before repair SS: setup worst -209.3 TNS -10107.1, hold worst -165.1 ps
+   routed before repair FF: setup worst 45.4 TNS 0.0, hold worst -171.6 ps
+
+The hold misses after routing come from the trunks, not from the cells.
+The extracted parasitics leave the sixteen trunk nets of both clocks
+partly unannotated (``report_parasitic_annotation``): their wires reach
+no load pin in the extraction, so timing sees no wire on them, and the
+partitions' clock pins are reached after 133 ps at the slow corner
+against 380 ps after the tree and 374 to 411 ps at global route. The
+partitions then launch about 190 ps before the top's registers capture:
+
+.. code-block:: text
+
+   Found 16 partially unannotated drivers.
+    clk_trunk_1/Y
+     clk_trunk_2/A
+   Net clk_trunk_1
+    Wire capacitance: 0.00
+   71.8   71.8   clock network delay (propagated)
+    0.0   71.8 ^ u_stripe2/clk (fex_stripe)
+   -171.6   slack (VIOLATED)
+
+Whether the bounded route left the trunks open at their loads, or the
+extraction fails to join their wires to the pins, is not yet found; the
+next top run checks the trunk nets' connectivity in the routed database
+before extraction.
+
+The top's sign-off also stopped first on two inputs: the partition's
+macro had no typical Liberty, and each trunk buffer's output net carried
+the buffer's own name, which Yosys refuses in a netlist. The final stage
+now renames such nets (16 at the top, none in the partition), and
+abstract-stripe writes the typical view in a session of its own.
+
+Flat timing (run 033)
+---------------------
+
+``make flat-timing`` first stopped on 2,547 unannotated drivers: all are
+the tree builder's dummy loads (``clkload*``), which drive no net. The
+check now counts only drivers whose net has a load, and partly annotated
+drivers always. With the top's parasitics from its view session the trunk
+nets are annotated there. At the slow corner:
+
+.. code-block:: text
+
+   flat SS: 2547 unannotated drivers, 2547 of them without loads
+   flat SS: setup worst -263.5 ps (TNS -68079.7), hold worst -95.0 ps
+
+Both worst paths show one cause. The top balances each trunk so that the
+partitions' registers sit at its own registers' mean, taking the
+partition's insertion delay as the midpoint of its view's clock tree path
+(172.7 to 291.8 ps, so 232 ps). The partition's own sign-off measures its
+registers' mean at 359 ps after the clock pin, and in flat timing, with
+the trunk's slew at the pin, a partition register sits 481 ps after it.
+So the top's registers are clocked some 250 to 340 ps before the
+partitions': hold from the top's ``u_dealer`` into ``u_stripe0`` misses
+by 95 ps, and the mean that flat timing takes for the port budgets lies
+among the partitions' registers, which puts ``desc_tready`` 263 ps short.
+The trunk balance should take the partition's measured mean latency, not
+its view's clock tree path.

@@ -32,3 +32,4 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 031,fex_stripe,detailed route (stopped),frozen RTL; synthesis keeps array registers' names; a free site beside each cell from the repair on; outline as run 030 (253.2 x 203.0 um),77717,-0.0258,-0.1589,-0.0118,0,,12867,figures at global route after repair; after the tree -1.4 ps setup and 3943 hold buffers; first detailed pass 16233 violations at 80% after 70 min on 6 threads (run 028: 19878) when stopped to free memory for the top (record 030)
 032,fex_stripe,GDS (route bounded to its first pass),frozen RTL; run 031 up to global route (same inputs); route bounded to pass 0 on 11 threads,77717,-0.0512,-0.2449,-0.0099,0,29589,13489,detailed route pass 0 in 38 min on 11 threads (32 GB); routed and extracted before repair (ECO repair left out while the route is bounded); 0 antenna violations; views one corner a session (clock tree path 291.8 ps at SS); scan shift through all 16039 flops of the routed netlist passes; layout check passes (53.2% with SRAMs)
 034,fex_stripe,global route (trial),run 032's tree; global-route adjustments M2 0.50 M3 0.45 M4 0.30 (M5 and M6 0.25) against 0.35 0.30 0.25,77717,-0.4127,-31.22,-0.0652,0,,,no overflow; before repair -759.9 ps (TNS -42174) against -114.8 in run 031; after repair -412.7 ps; worst path from SRAM bank 12 through a detoured AOI221 stage of 463 ps in u_buffer; stopped at the -60 ps floor; not kept (record 032)
+033,fex_top,GDS (route bounded to its first pass),frozen RTL; partition views from run 032; port capture leaves aimed before the mean; die 1048.9 x 302.4 um,28834,-0.2093,-10.107,-0.1716,0,17429,6387,figures routed and extracted before repair by the flow: its extraction left the 16 trunk nets partly unannotated (partitions' clock pins at 133 ps against 380 after the tree); sign-off on the same layout reads -69.9 ps setup and -36.0 ps hold (FF); global route -197.2 ps (TNS -4725.5) and -36.6 ps hold; detailed route pass 0 in 65 min on 8 threads; 592 shorts; static drop 3.02%; flat timing -263.5 ps setup (SS) and -120.0 ps hold (FF); shift simulation passes through 71369 flops (record 032)

@@ -11,27 +11,37 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Partition after routing, run 028 (metal layers)](runs/pnr/fex_stripe_route.png)
+![Partition after routing, run 032 (metal layers)](runs/pnr/fex_stripe_route.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The last
-routed partition (run 028, core 229.8 x 168.5 um) has GDS, hand-off views
-and a full sign-off run, but its detailed route is bounded to the router's
-first pass, which leaves 32,284 violations on M2 to M4 (record 024). Its
-routed timing is -53.7 ps at the slow corner and -12.8 ps of hold at the
-fast corner, since the ECO repair is left out while the route is bounded.
-The partition's core now counts its SRAMs at 52% utilization, as the
-specification derives it (253.2 x 203.0 um), synthesis keeps the array
-registers' names, and cells keep a free site on each side. Run 031 reaches
-global route at -25.8 ps with no overflow, but its first detailed pass has
-as many violations as before, so the route stays bounded (record 030).
-These changes are not yet through detailed route, views or sign-off. The
-top's register tree now lies within 132 ps (run 029, record 029), and its
-global route on the views of run 028 ends at -163.9 ps, set by hold buffers
-on the descriptor port. Its first detailed pass took 95 minutes, and the
-top has no GDS, views, flat timing, top scan shift or top sign-off run yet,
-so `make route-top`, `make views-top`, `make flat-timing`,
-`make scan-shift-top` and `make signoff` do not run to their end. Open
-items are listed in `signoff/pending`.
+![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
+
+**Status: not signed off.** The RTL is frozen (see below). Both levels now
+reach GDS on the partition outline that counts its SRAMs (253.2 x 203.0 um),
+but each detailed route is bounded to the router's first pass, which leaves
+violations and shorts, and the ECO repair is left out while it is.
+
+- Partition (run 032, record 032): 29,589 router violations, 516 DRC
+  markers, 1,370 shorts; routed timing -51.2 ps at the slow corner and
+  -9.9 ps of hold at the fast corner; static drop 0.43%; 133.4 mW on the
+  workload (estimate: SRAM views typical only). Its full sign-off run is
+  recorded in `runs/signoff.csv`; rtl and sdc now pass, and every other
+  miss has its row in `signoff/pending`.
+- Top (run 033, record 032): 1,048.9 x 302.4 um, 17,429 router violations,
+  592 shorts (one joins clk to its trunk); its sign-off timing on the
+  partition views is -69.9 ps at the slow corner and -36.0 ps of hold at
+  the fast corner; static drop 3.02% against 1.5%. Its full sign-off run
+  is recorded; the top's gate-level runs fail at power-up, since a reset
+  synchronizer without asynchronous assertion leaves the logic out of
+  reset for its first cycles when flops start at one.
+- Flat timing across both levels misses: -263.5 ps setup at the slow
+  corner and -120.0 ps hold at the fast one. The top balances its trunks
+  to the partition view's clock tree path (midpoint 232 ps), while the
+  partition's registers sit 359 ps after its clock pin by its own sign-off
+  and up to 481 ps in flat timing, so the top's registers run early.
+- Both levels' shift simulations pass through every chain of the routed
+  netlists (16,039 flops in the partition, 71,369 in the whole block).
+
+Open items are listed with their figures in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,22 +53,22 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition routed and extracted -53.7 ps (no ECO repair, run 028); on the new outline -1.4 ps after the tree and -25.8 ps at global route (run 031); top -163.9 ps at global route on the routed partition views (run 029) | runs 028, 029, 031 |
-| Hold at the fast corner | met | partition -12.8 ps routed and extracted (no ECO repair, run 028), -11.8 ps at global route (run 031); top -28.3 ps at global route (run 029) | runs 028, 029, 031 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition routed and extracted -51.2 ps (no ECO repair, run 032); top -69.9 ps in its sign-off on the partition views (36 endpoints), flat -263.5 ps | runs 032, 033 |
+| Hold at the fast corner | met | partition -9.9 ps routed and extracted (no ECO repair, run 032); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps | runs 032, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
-| Scan shift | 100 MHz, every flop a scan flop | partition: 16,040 scan flops on four chains (5,304 x 3 on clk, 128 on ring_clk), shift simulation passes on the routed netlist; top: chains 16 and 17 stitched, not simulated | runs 020, 028 |
+| Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.070, no stalled frame | bench workload |
 | Bank address to Haar response | at most 6 cycles, every response | 6 (largest over every response) | bench, every run |
 | Cycles per keypoint | 400 / LANES | 80 at LANES = 5 | bench workload |
 | Descriptors against the model | equal | all equal in eleven runs | bench |
 | Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
-| Top cells | about 15,000 (estimate); size check at most 45,000 | 28,795 after synthesis | run 020 |
-| Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (34.7% of the free core), 253.2 x 203.0 um | run 031 |
-| Top outline | about 3.5:1 | 955.6 x 267.8 um, 3.57:1 | run 020 |
+| Top cells | about 15,000 (estimate); size check at most 45,000 | 28,834 after synthesis | run 033 |
+| Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 032), 253.2 x 203.0 um | runs 031, 032 |
+| Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.46% at 133.5 mW on the bench workload (estimate: SRAM views typical only); top not analysed | run 028 |
-| SLVT share | at most 28% of cells | partition 16.7%, top 10.4% after placement (taps counted) | runs 017, 020 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (2.99 mV) at 133.4 mW on the bench workload (estimate: SRAM views typical only); top 3.02% VDD and 2.79% VSS at the partition u_stripe0, over its 1.5% | runs 032, 033 |
+| SLVT share | at most 28% of cells | partition 15.9% routed (fill and decap not counted); top 12.8% routed | runs 032, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either netlist or database | floorplan check |
 | RTL coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.2% | signoff coverage |
@@ -73,12 +83,12 @@ fixed from the measured areas below.
 | Level | Cells after synthesis | Standard-cell area | Macros | Outline |
 |---|---|---|---|---|
 | `fex_stripe` | 77,717 | 11,159 um2 after synthesis, 12,867 um2 placed with scan flops and taps (52.0% of the core with the SRAMs) | 19 x fakeram_256x64 | 253.2 x 203.0 um |
-| `fex_top` (own logic) | 28,795 | 6,111 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 955.6 x 267.8 um |
+| `fex_top` (own logic) | 28,834 | 6,149 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 1,048.9 x 302.4 um |
 
-Figures from runs 031 (partition) and 020 (top). The partition's outline
+Figures from runs 031 (partition) and 033 (top). The partition's outline
 was fixed again after run 028, when its utilization came to count the SRAMs
-as the specification's derivation does. The top's outline follows from it
-at the next top run (about 1,050 x 302 um).
+as the specification's derivation does, and the top's outline follows from
+it (run 033).
 
 ## Building
 
@@ -93,7 +103,7 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make synth-stripe`, `make synth-top` | ORFS synthesis into `build/synth/` |
 | `make pnr-stripe`, `make pnr-top` | own layout stages to placement |
 | `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, ECO on the routed database, fill and GDS |
-| `make abstract-stripe`, `make views-top` | hand-off views from the final database, one corner a session: LEF, slow and fast Liberty, netlist, SPEF and SDC (`ABSTRACT_SOURCE=5_cts` for early partition views) |
+| `make abstract-stripe`, `make views-top` | hand-off views from the final database, one corner a session: LEF, slow and fast Liberty (and the partition's typical Liberty for the top's sign-off), netlist, SPEF and SDC (`ABSTRACT_SOURCE=5_cts` for early partition views) |
 | `make check-floorplan`, `make check-layout` | floorplan, Vt share, outline and scan targets of both placed or final levels |
 | `make scan-shift-stripe`, `make scan-shift-top` | shift simulation through every chain of a routed level |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat in OpenSTA, at the slow and fast corners |
