@@ -186,10 +186,12 @@ partitions then launch about 190 ps before the top's registers capture:
     0.0   71.8 ^ u_stripe2/clk (fex_stripe)
    -171.6   slack (VIOLATED)
 
-Whether the bounded route left the trunks open at their loads, or the
-extraction fails to join their wires to the pins, is not yet found; the
-next top run checks the trunk nets' connectivity in the routed database
-before extraction.
+The sign-off run's own extraction of the same layout annotates every
+loaded net (its parasitics check passes), and its timing on the partition
+views reads -69.9 ps setup and -36.0 ps hold at the fast corner; the
+flow's extraction session (``extract.tcl``) is what leaves the trunks
+bare, for a reason not yet found. The sign-off's lvs check also finds
+``clk`` shorted to ``clk_trunk_0_net`` among the route's 592 shorts.
 
 The top's sign-off also stopped first on two inputs: the partition's
 macro had no typical Liberty, and each trunk buffer's output net carried

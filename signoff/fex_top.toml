@@ -87,3 +87,39 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chained by the layout stages"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_crossing.acknowledge", "u_cfg_crossing.refresh", "u_cfg_crossing.request",
+          "u_desc_count_crossing.acknowledge", "u_desc_count_crossing.request"]
+reason = "request, acknowledge and refresh of the configuration and descriptor-count handshakes, each into a two-flip-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_crossing.held_vector"]
+to     = ["u_cfg_crossing.captured_vector"]
+reason = "held configuration vector, captured only on the synchronized request while the acknowledge is low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_desc_count_crossing.held_vector"]
+to     = ["u_desc_count_crossing.copy"]
+reason = "held descriptor count, copied only on the rising synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage1"]
+modes  = ["func"]
+reason = "core reset pin into its two-flip-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage1"]
+modes  = ["func"]
+reason = "ring reset pin into its two-flip-flop reset synchronizer"
