@@ -225,3 +225,42 @@ by 95 ps, and the mean that flat timing takes for the port budgets lies
 among the partitions' registers, which puts ``desc_tready`` 263 ps short.
 The trunk balance should take the partition's measured mean latency, not
 its view's clock tree path.
+
+Top sign-off (run 033)
+----------------------
+
+``signoff run signoff/fex_top.toml --record`` on run 033, after the two
+fixes above and with the top's crossings listed in its configuration
+(configuration and reset handshakes, each into a two-flip-flop
+synchronizer; the held vectors copied only on the synchronized request):
+
+.. code-block:: text
+
+   PASS  size, design, structure, bench, equiv, placement, coverage, grid, macros, mutants
+   FAIL  crossings, rtl, parasitics, corners, power, exceptions, constrained, sdc
+         (each only "nothing fails under the pending row": rows removed)
+   OPEN  gatesim      0 of 22 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        30 of 36 items passed
+   OPEN  clocks       11 of 16 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  lvs          6 of 7 items passed
+
+- slack: -69.9 ps setup at SS (36 endpoints, a link buffer's read
+  pointer into ``u_merge``), -21.5 ps on ``desc_tvalid``; hold -36.0 ps at
+  FF (125 endpoints) and -16.3 ps at TT.
+- clocks: the descriptor port registers lie up to 73.7 ps after the mean
+  (limit 50 ps, 274 of 346 port registers); clock slew 224 ps at TT on 215
+  of the packer's clock pins.
+- ir: 3.02% on VDD and 2.79% on VSS at ``u_stripe0``, against 1.5%.
+- lvs: 592 shorts, ``clk`` to ``clk_trunk_0_net`` among them.
+- gatesim: every test fails two cycles in with flops starting at one (and
+  with seed 3), at the partition's credit assertion: the top's reset
+  synchronizer (``fex_reset_sync``) has no asynchronous assertion, so the
+  logic runs out of reset, from whatever its flops hold, until the pin's
+  low level has passed two stages. The RTL is frozen; the fix (an
+  asynchronously asserted reset, or the checks held until reset is first
+  seen) needs its own decision.
+
+The drc and routing groups were still running when this record was
+written; their results go to the pending rows once the run ends.

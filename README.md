@@ -29,10 +29,12 @@ violations and shorts, and the ECO repair is left out while it is.
 - Top (run 033, record 032): 1,048.9 x 302.4 um, 17,429 router violations,
   592 shorts (one joins clk to its trunk); its sign-off timing on the
   partition views is -69.9 ps at the slow corner and -36.0 ps of hold at
-  the fast corner; static drop 3.02% against 1.5%. Its full sign-off run
-  is recorded; the top's gate-level runs fail at power-up, since a reset
-  synchronizer without asynchronous assertion leaves the logic out of
-  reset for its first cycles when flops start at one.
+  the fast corner; static drop 3.02% against 1.5%; its layout check
+  passes. Its first full sign-off run had judged every group but drc and
+  routing when this was written (record 032). Its gate-level runs fail at
+  power-up, since a reset synchronizer without asynchronous assertion
+  leaves the logic out of reset for its first cycles when flops start at
+  one.
 - Flat timing across both levels misses: -263.5 ps setup at the slow
   corner and -120.0 ps hold at the fast one. The top balances its trunks
   to the partition view's clock tree path (midpoint 232 ps), while the
