@@ -190,7 +190,12 @@ The sign-off run's own extraction of the same layout annotates every
 loaded net (its parasitics check passes), and its timing on the partition
 views reads -69.9 ps setup and -36.0 ps hold at the fast corner; the
 flow's extraction session (``extract.tcl``) is what leaves the trunks
-bare, for a reason not yet found. The sign-off's lvs check also finds
+bare. It read the routed database before the final stage renamed the
+trunk nets, when each net still had its buffer's name; the view session,
+which extracts the renamed final database, annotates them all (flat
+timing finds no partly annotated driver). The shared name in the
+parasitics' name map is the likely cause; the tree stage should name the
+nets apart from the start. The sign-off's lvs check also finds
 ``clk`` shorted to ``clk_trunk_0_net`` among the route's 592 shorts.
 
 The top's sign-off also stopped first on two inputs: the partition's
