@@ -267,5 +267,22 @@ synchronizer; the held vectors copied only on the synchronized request):
   asynchronously asserted reset, or the checks held until reset is first
   seen) needs its own decision.
 
-The drc and routing groups were still running when this record was
-written; their results go to the pending rows once the run ends.
+The run ended after 2 h 25 min (``SIGNOFF FAIL``: every failure was a
+pending row that nothing failed under any more, or the record row; all are
+removed):
+
+.. code-block:: text
+
+   OPEN  routing      4 of 43 items passed, 4738 s
+   OPEN  drc          3 of 22 items passed, 8724 s
+         note: the deck ran on 651 of the die's 3255 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail fex_stripe: build/signoff/fex_stripe/report.json says FAIL
+   SIGNOFF FAIL fex_top (not signed off): 12 passed; failed: rtl, crossings, power, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+Figures: 2,653 DRC markers under 19 rules, most of them near (840, 255 to
+283) at the east end (M4.AUX.3 770, M4.S.2 558, M4.S.1 531, V4 258, V5
+154); 11,479 violations in the routing check; 571.4 mW for the whole block
+on the workload (each partition at its own run's 133.4 mW; SRAM views
+typical only, an estimate); coverage 99.8% of lines and 99.2% of branches;
+26 of 30 mutants and 19 of 20 control mutants caught.

@@ -30,8 +30,9 @@ violations and shorts, and the ECO repair is left out while it is.
   592 shorts (one joins clk to its trunk); its sign-off timing on the
   partition views is -69.9 ps at the slow corner and -36.0 ps of hold at
   the fast corner; static drop 3.02% against 1.5%; its layout check
-  passes. Its first full sign-off run had judged every group but drc and
-  routing when this was written (record 032). Its gate-level runs fail at
+  passes; 2,653 DRC markers; 571.4 mW for the whole block on the workload
+  (estimate: SRAM views typical only). Its first full sign-off run is
+  recorded in `runs/signoff.csv` (record 032). Its gate-level runs fail at
   power-up, since a reset synchronizer without asynchronous assertion
   leaves the logic out of reset for its first cycles when flops start at
   one.
@@ -73,7 +74,7 @@ is an estimate.
 | SLVT share | at most 28% of cells | partition 15.9% routed (fill and decap not counted); top 12.8% routed | runs 032, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either netlist or database | floorplan check |
-| RTL coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.2% | signoff coverage |
+| RTL coverage | 90% of lines and branches | partition 100% and 100% (run 032), top 99.8% and 99.2% (run 033) | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20; whole block 26 of 30 and 19 of 20 | signoff mutants |
 
 ## RTL freeze
