@@ -41,3 +41,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 037,fex_stripe,detailed route (ECO running),frozen RTL; as run 035b rebuilt from synthesis on a new machine,77717,-0.0273,-0.0643,-0.0116,0,0,,figures routed and extracted before the ECO; global route -6.6 ps after repair as run 035b; unbounded detailed route to 0 violations in seven passes (30502 4160 2508 85 3 3 0) in 2 h 56 min on 10 threads; ECO repair 137 cells changed (123 of them moved by its legalization); its route retried once on DRT-1231 and kept 1345 markers after three passes (1826 1358 1345); no ECO database (record 037)
 039,fex_top,global route (diagnosis),run 038's tree database; stage repeated with checkpoints,,-0.1692,-4.550,-0.0323,0,,,setup -103.7 ps after the setup repair (rst_n) and -169.2 ps after legalization and the incremental route (11872 nets routed again with detours); a full route after the same legalization reads -96.7 ps; reset input delays from the clock's edge (record 038)
 037b,fex_stripe,ECO (stopped),run 037's routed database; unchanged cells locked through the ECO legalization,,-0.0273,-0.0643,-0.0116,,,,figures before the repair as run 037; 93 cells moved (35.1 um in all) and 185 nets routed again; its route stopped on DRT-1231 at the same scan-enable pin as run 037's ECO and was stopped at the session's end during the retry (record 037)
+040a,fex_top,global route (trial),run 038's placement; pixel capture registers in groups of their own 100 ps ahead; cells unchanged by the repair locked through its legalization,,-0.0045,-0.0254,0.0088,0,,,after the tree +5.8 ps setup and 221 hold buffers; pixel capture registers up to 103.4 ps before the mean (outside the sign-off's 50 ps); before repair -123.4 ps; hold after repair +21.3 ps SS and +8.8 ps FF (record 040)
+040b,fex_top,global route (trial),as run 040a with a 30 ps lead,,-0.0001,-0.0001,-0.0147,0,,,after the tree +3.8 ps setup and 739 hold buffers; port capture registers -34.3 to +21.2 ps from the mean; before repair -135.4 ps; pixel inputs +0.6 ps setup at SS and -14.7 ps hold at FF after repair (RSZ-0064); trunk west branch on M4 and east branch on M6 (record 040)
+040c,fex_top,global route (stopped),as run 040b with clock nets on M5 to M7,,-0.2466,-9.678,-0.1413,0,,,figures before repair; global route 542 s against 111 s with the group trees detoured; stopped and not kept (record 040)

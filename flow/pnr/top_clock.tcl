@@ -436,7 +436,8 @@ proc balance_taps {} {
       dict for {name group} $groups {
         set loads [dict get $group loads]
         set stages [llength [chain_stages $loads]]
-        set change [expr {int(round(($target - [dict get $group arrival]) / [dict get $group step]))}]
+        set goal [expr {$target - [dict get $group lead]}]
+        set change [expr {int(round(($goal - [dict get $group arrival]) / [dict get $group step]))}]
         set change [expr {max($change, -$stages)}]
         if {$change == 0} continue
         for {set stage 0} {$stage < $change} {incr stage} {
@@ -467,9 +468,9 @@ proc balance_taps {} {
 
     puts [format "cts: %s taps and chains of %d cells" $clock [expr {[llength [$block getInsts]] - $cells_before}]]
     dict for {name group} $groups {
-      puts [format "cts: %s, %d registers, %d stages of %.1f ps, %+.1f ps from the partitions at SS" \
+      puts [format "cts: %s, %d registers, %d stages of %.1f ps, %+.1f ps from the partitions at SS (lead %.1f)" \
         $name [llength [dict get $group registers]] [llength [chain_stages [dict get $group loads]]] \
-        [dict get $group step] [expr {[dict get $group arrival] - $target}]]
+        [dict get $group step] [expr {[dict get $group arrival] - $target}] [dict get $group lead]]
     }
     foreach corner $::corners {
       set insertion [partition_latency [lindex [dict get $::block_libs $corner] 0] $clock]
@@ -513,6 +514,13 @@ proc balance_taps {} {
 
 estimate_parasitics -placement
 set port_registers [port_capture_registers $port_capture_inputs]
+# {register lead}: the capture registers that are balanced ahead
+set lead_registers {}
+foreach {pattern lead} $port_capture_leads {
+  foreach name [dict keys [port_capture_registers [list $pattern]]] {
+    dict set lead_registers $name $lead
+  }
+}
 set clock_taps {}
 set tree_nets {}
 dict for {root pins} $partition_clocks {
@@ -560,6 +568,8 @@ dict for {root pins} $partition_clocks {
     set kind registers
     if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
       set kind [expr {[llength [gated_registers [$sink getInst]]] > $large_gate ? "large_gates" : "gates"}]
+    } elseif {[dict exists $lead_registers [[$sink getInst] getName]]} {
+      set kind leads
     }
     dict lappend members $nearest $kind $sink
   }
@@ -611,8 +621,9 @@ dict for {root pins} $partition_clocks {
         $load connect $group_net
       }
       lappend tree_nets $group_net
+      set lead [expr {[string match leads_* $kind] ? [dict get $lead_registers [[[lindex $loads 0] getInst] getName]] : 0.0}]
       dict set groups $name [dict create loads [list [[$block findInst $name] findITerm A]] \
-        registers $registers centre $centre tap [inst_centre [driver_of $tap]]]
+        registers $registers centre $centre tap [inst_centre [driver_of $tap]] lead $lead]
     }
     incr index
   }

@@ -29,6 +29,15 @@ set sram_clock_buffer   BUFx8_ASAP7_75t_L
 # Reported only: the capture registers of these inputs, whose budgets' zero
 # minimum delay counts from the mean arrival
 set port_capture_inputs {pix_t* desc_tready}
+# Registers that capture these inputs form groups of their own, balanced
+# this far (ps at the slow corner) before the partitions' inside arrival.
+# The pixel inputs' reference register and their capture registers share
+# only the trunk's first stages, so the 5% derates on the rest opened 104 ps
+# at SS and 67 ps at FF between the reference's early and the capture's late
+# arrival. The FF hold buffers that closed it cost 2.2 times their delay at
+# SS, where setup then read -21.1 ps after the tree (run 038), while a clock
+# stage costs 1.6 times. Port registers must stay within 50 ps of the mean.
+set port_capture_leads  {pix_t* 40.0}
 set clock_slew_limit    60.0
 set hold_margin         10.0
 set cts_setup_margin    5.0
@@ -61,7 +70,15 @@ set offset_limit        50.0
 # ----------------------------------------------------------------------------
 
 set route_adjustments   {M2 0.35 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# With M5 to M7 only, global route detoured the group trees, and setup
+# before repair read -246.6 ps against -135.4 ps (trials of run 040).
 set clock_layers        M4-M7
+# Legalization after the repair at global route moves only the cells that
+# the repair added or resized. With every cell free it moved their
+# neighbours too, the incremental route took 11,872 nets again with long
+# detours (a normalizer decoder net from 44 to 108 um), and the worst clk
+# path fell from -3.8 to -169.2 ps (trials of run 039).
+set legalize_new_cells_only 1
 # Detailed route starts only with timing nearly met, as at the partition.
 set route_setup_floor   -60.0
 set fill_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
