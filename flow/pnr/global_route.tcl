@@ -57,17 +57,42 @@ report_corners "global route before repair"
 # paths keep their hold. Without violations on the routed wires the repair
 # and its second route are left out.
 set held_ports [free_scan_ports]
+set new_cells_only [expr {[info exists legalize_new_cells_only] && $legalize_new_cells_only}]
 
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   set start [clock seconds]
   set cells_before [llength [$block getInsts]]
+  if {$new_cells_only} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
   repair_design
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
   puts "repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added in [expr {[clock seconds] - $start}] s"
 
+  # Where the level asks, the cells that the repair neither added nor
+  # resized are locked for legalization, so that the incremental route
+  # takes again only the nets that the repair has changed.
   global_route -start_incremental
+  set locked {}
+  if {$new_cells_only} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "legalization: [llength $locked] cells locked"
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   set overflow [route_globally $out_dir/6_1_congestion_repair.rpt -end_incremental]
   if {$overflow} {
