@@ -2,13 +2,14 @@
 # route.mk : layout stages from scan chains to the final stream
 # ============================================================================
 
-ROUTE_STAGES := 5_1_tree 5_2_stitch 5_cts 6_1_global 6_route 6_2_eco 6_final
+ROUTE_STAGES := 5_1_tree 5_2_stitch 5_cts 6_1_global 6_route 6_2_eco 6_3_close 6_final
 SCRIPT_5_1_tree     := clock_tree
 SCRIPT_5_2_stitch   := stitch
 SCRIPT_5_cts        := cts
 SCRIPT_6_1_global   := global_route
 SCRIPT_6_route      := route
 SCRIPT_6_2_eco      := eco
+SCRIPT_6_3_close    := eco_close
 SCRIPT_6_final      := final
 PREVIOUS_5_1_tree   := 4_place
 PREVIOUS_5_2_stitch := 5_1_tree
@@ -16,7 +17,8 @@ PREVIOUS_5_cts      := 5_2_stitch
 PREVIOUS_6_1_global := 5_cts
 PREVIOUS_6_route    := 6_1_global
 PREVIOUS_6_2_eco    := 6_route
-PREVIOUS_6_final    := 6_2_eco
+PREVIOUS_6_3_close  := 6_2_eco
+PREVIOUS_6_final    := 6_3_close
 
 # The chains are stitched once the tree stands, in the order of its leaves.
 # Repair after the tree and at global route sees setup at the slow corner
@@ -27,6 +29,7 @@ CORNERS_5_cts       := SS FF
 CORNERS_6_1_global  := SS FF
 CORNERS_6_route     := SS
 CORNERS_6_2_eco     := SS FF
+CORNERS_6_3_close   := SS FF
 CORNERS_6_final     := SS
 # The top's tree stage also reads the fast corner, at which the partitions'
 # inside arrival is held to the top's registers as well.
@@ -36,15 +39,20 @@ stage_corners = $(or $(CORNERS_$(1)_$(2)),$(CORNERS_$(2)))
 # Detailed routing takes most of the run and gains the most from threads.
 THREADS_6_route     := 10
 THREADS_6_2_eco     := 10
+THREADS_6_3_close   := 10
 stage_threads = $(or $(THREADS_$(1)),$(THREADS))
 
 # The top's trunks and taps are in a script of their own, which only its
 # tree stage reads, so that they never start a partition run.
 EXTRA_top_5_1_tree := $(PNR_DIR)/top_clock.tcl
 
-# The ECO stage extracts each database in a session of its own.
-EXTRA_stripe_6_2_eco := $(PNR_DIR)/extract.tcl
-EXTRA_top_6_2_eco    := $(PNR_DIR)/extract.tcl
+# The ECO stages extract each database in a session of its own, and the
+# closing round finds the clock leaves at the typical corner in another.
+EXTRA_stripe_6_2_eco   := $(PNR_DIR)/extract.tcl
+EXTRA_top_6_2_eco      := $(PNR_DIR)/extract.tcl
+CLOSE_SCRIPTS          := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl clock_slew.tcl)
+EXTRA_stripe_6_3_close := $(CLOSE_SCRIPTS)
+EXTRA_top_6_3_close    := $(CLOSE_SCRIPTS)
 
 route_inputs = $(call inputs,$(1),$(2)) $(PNR_DIR)/setup_route.tcl \
                $(PNR_DIR)/settings/fex_$(1)_route.tcl $(SDC_$(1)) $(EXTRA_$(1)_$(2))

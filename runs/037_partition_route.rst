@@ -138,3 +138,6 @@ stopped before its first pass ended. The pin without access recurs on
 the routed database, so the next ECO run should look at that flop's scan
 enable pin before its route starts. Run 037 ends at its routed database
 (``6_route.odb``), with no ECO database.
+
+The ECO stage, its final database and the partition's sign-off were run
+from this routed database in the next session (record 041).

@@ -44,3 +44,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 040a,fex_top,global route (trial),run 038's placement; pixel capture registers in groups of their own 100 ps ahead; cells unchanged by the repair locked through its legalization,,-0.0045,-0.0254,0.0088,0,,,after the tree +5.8 ps setup and 221 hold buffers; pixel capture registers up to 103.4 ps before the mean (outside the sign-off's 50 ps); before repair -123.4 ps; hold after repair +21.3 ps SS and +8.8 ps FF (record 040)
 040b,fex_top,global route (trial),as run 040a with a 30 ps lead,,-0.0001,-0.0001,-0.0147,0,,,after the tree +3.8 ps setup and 739 hold buffers; port capture registers -34.3 to +21.2 ps from the mean; before repair -135.4 ps; pixel inputs +0.6 ps setup at SS and -14.7 ps hold at FF after repair (RSZ-0064); trunk west branch on M4 and east branch on M6 (record 040)
 040c,fex_top,global route (stopped),as run 040b with clock nets on M5 to M7,,-0.2466,-9.678,-0.1413,0,,,figures before repair; global route 542 s against 111 s with the group trees detoured; stopped and not kept (record 040)
+041a,fex_stripe,ECO,run 037's routed database; unchanged cells locked through the ECO legalization,77717,-0.0025,-0.0025,0.0032,0,452,,89 cells added and 4 resized; route retried once on DRT-1231; 1693 1318 1311 459 then 452 router markers from pass 4 to 63 (352 on clock nets beside the supply rails); 0 antenna violations (record 041)
+041b,fex_stripe,sign-off,run 041a's final database,77698,-0.0025,-0.0025,0.0005,0,0,13264,SIGNOFF FAIL: slack (1 endpoint at -2.5 ps SS); clocks (70.9 ps at TT on 9 pins of one u_generator leaf); electrical (17 pins up to 327.3 ps at FF); routing lvs and drc pass in full and fail only on their pending rows; power 133.6 mW and IR 0.43% (estimates); about 90 min on 6 cores (record 041)
+042,fex_top,global route (stopped at the floor),run 041a's partition views; pixel capture lead 40 ps; locked legalization,28836,-0.0849,-0.3943,0.0100,0,,,after the tree +7.8 ps setup and 1979 hold buffers; before repair -146.3 ps; dealer output registers for stripe 3 to u_stripe3 pixel pins across about 800 um (839 ps from the launch clock pin); 20 slew misses up to 415 ps on the ring packet repeaters (record 042)

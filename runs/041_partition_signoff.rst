@@ -1,0 +1,89 @@
+.. ============================================================================
+.. 041_partition_signoff.rst : partition ECO rounds and sign-off
+.. ============================================================================
+
+===================================
+Run 041: Partition ECO and Sign-Off
+===================================
+
+Run 041 took run 037's routed partition through its ECO stage, the final
+stage and the sign-off command, and then through a closing repair round.
+All stages ran from the Makefile on this machine, with the stage thread
+counts of the flow (10 for detailed routing, 8 otherwise).
+
+ECO Round
+=========
+
+The stage started again from run 037's routed database with the unchanged
+cells locked (569d47b). Its repair added 89 cells and resized 4, and the
+legalization moved nothing else. The route met the pin without access of
+run 037 at 35% of its first pass, destroyed that net's wires, and started
+again:
+
+.. table:: ECO route by pass (run 041)
+
+   ====  ==========  =========
+   Pass  Violations  Time
+   ====  ==========  =========
+   0     1,693       40 min
+   1     1,318       34.5 min
+   2     1,311       10.6 min
+   3     459         about 10 min
+   4-63  452         under 1 s each
+   ====  ==========  =========
+
+The 452 markers stood from the start of the first pass and never moved.
+Of them, 352 lie on clock nets (most of them the gated trees' root nets,
+which carry the tree's double-spacing rule) against the M1 and M2 supply
+rails or between clock nets. Only 50 markers lie within 2 um of a changed
+cell, and 305 lie more than 10 um from any. Run 037's first ECO attempt had left the same
+602 M1 and 588 M2 spacing markers after its third pass, with every cell
+free, so they do not come from the legalization. The sign-off's routing
+check, which runs the router's checker afresh with the technology's
+rules, finds none of them (below).
+
+.. code-block:: text
+
+   routed SS: setup worst -2.5 TNS -2.5, hold worst 6.3 ps
+   routed FF: setup worst 155.3 TNS 0.0, hold worst 3.2 ps
+   eco: 452 violations after detailed route
+   eco: 0 antenna violations
+
+Sign-Off of the ECO Database
+============================
+
+``signoff run signoff/fex_stripe.toml -j 6`` on the final database of
+that round (fill and stream added, 6_final) took about 90 minutes beside
+the top's run. Every check passed except these:
+
+.. code-block:: text
+
+   FAIL  lvs          fail pending/*: nothing fails under the pending row fex_stripe:lvs
+   OPEN  electrical   slew/func/FF: 17 pins over; worst u_buffer/_10414_/B1 0.3273 ns (at most 0.32)
+                      slew/func/SS: 2 pins over; worst u_describer/u_store/_15039_/A2 0.3244 ns
+   OPEN  slack        setup/func/SS: -0.002483 ns, u_describer/u_fetch/load_points[5] to
+                      u_describer/u_store/bend[83]; 1 of 33557 endpoints miss
+   OPEN  clocks       slew/func/TT: 70.91 ps (at most 60), u_generator/prefix1[6]/CLK; 9 of 16039 pins over
+   FAIL  routing      fail pending/*: nothing fails under the pending row fex_stripe:routing
+
+The routing and LVS checks passed in full, and fail only on their
+pending rows, which the next sign-off run no longer has. Hold passed at
+both corners in both modes, and so did power (134 mW, an estimate on
+typical SRAM views) and IR (3.01 mV, 0.43% on VDD).
+
+The nine clock pins over the limit hang on one leaf of the generator's
+prefix clock. Its BUFx12 stands at (48, 112) um, while its ten loads lie
+37 um below it and spread over 55 um in x, with 16.7 fF of wire. The
+slew misses are the ends of long nets in the generator and the store.
+
+Closing Round
+=============
+
+A new stage (``6_3_close``, ``eco_close.tcl``) runs on the ECO database
+before the final stage. It reads the clock leaves over 60 ps at the
+typical corner from a session of its own, gives each such leaf buffer a
+copy that takes the loads on one side, each placed at its loads' centre,
+then runs ``repair_design`` with a 5% slew margin, setup repair with a
+2 ps margin and hold repair, and routes the changed nets as the ECO stage
+does. Its repair split the one leaf, added 3 buffers for slew, and
+changed 21 cells and 46 nets in all.
