@@ -15,40 +15,36 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 
 ![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The latest
-GDS of each level comes from a detailed route bounded to the router's
-first pass (partition run 032, top run 033), and neither has had its ECO
-repair. The partition has since been routed to convergence (run 037), and
-the top's clock tree has been redesigned (run 038); neither has yet reached
-a final database or a sign-off run.
+**Status: not signed off.** The RTL is frozen (see below). The partition
+has been routed to convergence, repaired on its routed database and run
+through the sign-off command (run 041), which failed only on three small
+misses that a closing repair round now addresses. The top has not yet
+been routed on the routed partition's views.
 
-- Partition, run 037 (record 037): rebuilt from synthesis with a root
-  buffer at each clock pin and chains that end beside their pins. Global
-  route without overflow at -6.6 ps setup after repair; the unbounded
-  detailed route converged to no violation in seven passes (2 h 56 min on
-  10 threads); routed and extracted before the ECO, setup -27.3 ps at the
-  slow corner and hold -11.6 ps at the fast one. The ECO stage's route
-  kept 1,345 markers after three passes, around routed cells that its
-  legalization had moved, and wrote no database. A second ECO run with
-  the unchanged cells locked moved only 93 cells but stopped on the same
-  scan-enable pin without access, and was cut off in its first pass.
-- Partition, run 032 (record 032), the latest with a full sign-off run: 29,589
-  router violations, 516 DRC markers, 1,370 shorts; static drop 0.43%;
-  133.4 mW on the workload (estimate: SRAM views typical only).
-- Top, run 033 (record 032): 1,048.9 x 302.4 um, 17,429 router violations,
-  592 shorts; its sign-off timing on the partition views is -69.9 ps at
-  the slow corner and -36.0 ps of hold at the fast corner; static drop
-  3.02% against 1.5%; 2,653 DRC markers; 571.4 mW for the whole block on
-  the workload (estimate). Since then: a denser top grid (0.91% estimated
-  with the partitions' current, run 036), a copy of the port enable at the
-  descriptor ports, and one trunk per clock with taps at the partitions'
-  pins that feed the top's register groups. In its trials the top's
-  registers lie within 52 ps of each other and the partitions within
-  +2.4 ps (slow) and +14.0 ps (fast) of the top's mean (estimates, run
-  038). Its global route then stopped at the -60 ps floor at -169.2 ps on
-  a normalizer logic path (record 038).
-- Gate-level runs of both levels pass from all-one and random flip-flop
-  states on the routed netlists of runs 032 and 033 under the power-up rule.
+- Partition, run 041 (record 041), from run 037's converged route: the ECO
+  stage added 89 cells and resized 4 with every other cell locked. Its
+  sign-off passed routing, LVS, DRC, hold at both corners in both modes,
+  power (133.6 mW) and IR (0.43%), and left three misses: setup -2.5 ps at
+  the slow corner on one endpoint, clock slew 70.9 ps at the typical
+  corner on 9 pins of one leaf, and 17 pins up to 327 ps against the
+  320 ps slew limit. The closing round (stage `6_3_close`) splits that
+  leaf and repairs slew and setup; its result and its sign-off are
+  recorded in record 041 when they exist. Power and timing through the
+  SRAMs are estimates (typical-only SRAM views).
+- Top, run 042 (record 042), on the routed partition's views: the new
+  tree keeps the port capture registers within 39 ps of the mean at both
+  corners, but global route stopped at its -60 ps floor at -84.9 ps on
+  the dealer's output registers for stripe 3, 800 um from that
+  partition's pixel pins. Run 040's trials on earlier views had reached
+  -0.1 ps with the locked legalization (record 040).
+- Top, run 033 (record 032), the latest routed top: a detailed route
+  bounded to its first pass, with 17,429 router violations; sign-off
+  timing on the partition views -69.9 ps setup and -36.0 ps hold; static
+  drop 3.02% on the old grid (0.91% estimated on the denser grid, run
+  036); 571.4 mW for the whole block on the workload (estimate).
+- Gate-level runs pass from all-one and random flip-flop states under the
+  power-up rule on the partition's final netlist (run 041) and on the
+  routed netlists of run 033.
 - Flat timing across both levels missed in run 033 (-263.5 ps setup at the
   slow corner and -120.0 ps hold at the fast one); it has not been run
   with the new clock structure.
@@ -68,8 +64,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition routed and extracted -51.2 ps (no ECO repair, run 032); top -69.9 ps in its sign-off on the partition views (36 endpoints), flat -263.5 ps | runs 032, 033 |
-| Hold at the fast corner | met | partition -9.9 ps routed and extracted (no ECO repair, run 032); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps | runs 032, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition -2.5 ps in its sign-off on one endpoint (run 041, before the closing round); top -84.9 ps at global route on the routed partition views (run 042), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 041, 042, 033 |
+| Hold at the fast corner | met | partition met, +0.5 ps worst in its sign-off (run 041); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps (run 033) | runs 041, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -82,7 +78,7 @@ is an estimate.
 | Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 032), 253.2 x 203.0 um | runs 031, 032 |
 | Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (2.99 mV) at 133.4 mW on the bench workload (estimate: SRAM views typical only); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 032, 033, 036 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 041); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 041, 033, 036 |
 | SLVT share | at most 28% of cells | partition 15.9% routed (fill and decap not counted); top 12.8% routed | runs 032, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
@@ -95,7 +91,7 @@ The items below are not sign-off items, and each is open.
 
 | Item | State |
 |---|---|
-| Bench runtime | about 47 s per level against the sign-off command's 40 s note; the workload's length follows from the stall-free density claim, and the other runs' idle cycles are the stalls that they test |
+| Bench runtime | 41 s in the partition's sign-off of run 041 against the sign-off command's 40 s note; the workload's length follows from the stall-free density claim, and the other runs' idle cycles are the stalls that they test |
 | CI time | 48 minutes against the 20-minute aim (section Building) |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
@@ -130,7 +126,7 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make ci` | the test command, on `THREADS` threads in all (CI gives it 14): bench, coverage and mutants of both levels, design and lock checks, shape filter, four-state run, partition through global placement, its chains stitched after its tree with a shift simulation through every chain, early sign-off of both levels, floorplan check |
 | `make synth-stripe`, `make synth-top` | ORFS synthesis into `build/synth/` |
 | `make pnr-stripe`, `make pnr-top` | own layout stages to placement |
-| `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, ECO on the routed database, fill and GDS |
+| `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, two ECO rounds on the routed database (repair, then the closing round for clock leaves, slew and setup), fill and GDS |
 | `make abstract-stripe`, `make views-top` | hand-off views from the final database, one corner a session: LEF, slow and fast Liberty (and the partition's typical Liberty for the top's sign-off), netlist, SPEF and SDC (`ABSTRACT_SOURCE=5_cts` for early partition views) |
 | `make check-floorplan`, `make check-layout` | floorplan, Vt share, outline and scan targets of both placed or final levels |
 | `make scan-shift-stripe`, `make scan-shift-top` | shift simulation through every chain of a routed level |
@@ -141,7 +137,10 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 
 `build/` is a link to a folder outside the checkout, and CI links it to a
 new, empty folder on every run. Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. The stages after placement also
+count their thread count as an input, since runs repeat exactly only at
+one count: the databases recorded here were built with `THREADS=8` (10 for
+detailed routing and the ECO rounds, fixed in `flow/route.mk`).
 
 CI misses its 20-minute aim. A run on a clean clone with an empty build
 and `THREADS=8`, beside a partition route on 10 threads, took 48 minutes
