@@ -41,10 +41,16 @@ top. Run 040's trials had passed the same paths at about zero slack on
 another placement. The stage also left 20 slew misses, up to 415 ps, on
 the ring packet's repeaters in ``u_ring_node/u_packet``.
 
-Next
-====
+Fix
+===
 
-The dealer's per-stripe output registers belong beside their partition's
-pixel pins, in floorplan regions as the packer's port-enable copy has, so
-that the long wire lies before them on a path that has a whole cycle. The
-top's route, ECO and sign-off wait for that.
+The intake region now leaves out the dealer's registers and clock gates at
+the partitions' pixel ports (``u_dealer/stripe_*``,
+``u_dealer/credit_capture*`` and ``u_dealer/g_port*``), as it already left
+out the relay, so that global placement can take each stripe's port
+registers toward its partition's pins and the long wire then lies on the
+relay's path, which has a whole cycle. The floorplan script is shared with
+the partition, whose code path does not change: its floorplan stage run
+with the edited script gave a DEF identical to run 037's, and its stamp was
+brought up to date by hand. The top's route, ECO and sign-off wait for a
+run with this change.

@@ -342,8 +342,12 @@ if {$level eq "fex_top"} {
   # normalizer west of the descriptor banks, and the packer in the strip
   # east of them by the descriptor pins. Each port gate joins the unit
   # beside its port, and the descriptor side's copy of the core port
-  # enable joins the packer. The regions steer global placement only, and
-  # global_place.tcl removes them once it is done.
+  # enable joins the packer. The dealer's relay and its registers at the
+  # partitions' pixel ports stay free: held in the intake, stripe 3's port
+  # registers stood 800 um from its pins, with 839 ps of wire and buffers
+  # against the 700 ps that the partition's budget leaves (run 042). The
+  # regions steer global placement only, and global_place.tcl removes them
+  # once it is done.
   set region_y0 [expr {$band_y0 + $band_channel}]
   set intake_x1 [snap_down [expr {$core_x0 + $intake_width}] $site_width]
   set packer_x0 [snap_up [expr {$core_x1 - $packer_strip + $macro_halo}] $site_width]
@@ -352,7 +356,8 @@ if {$level eq "fex_top"} {
 
   puts "placement regions"
   place_region intake [list $core_x0 $region_y0 $intake_x1 $core_y1] \
-    [list u_dealer/* [port_driver pix_tready]] {u_dealer/relay_* u_dealer/u_relay_gate/*}
+    [list u_dealer/* [port_driver pix_tready]] \
+    {u_dealer/relay_* u_dealer/u_relay_gate/* u_dealer/stripe_* u_dealer/credit_capture* u_dealer/g_port*}
   place_region normalizer [list $normalizer_x0 $region_y0 $normalizer_x1 $core_y1] \
     {u_normalizer/*}
   place_region packer [list $packer_x0 $region_y0 $core_x1 $core_y1] \
