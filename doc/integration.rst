@@ -406,17 +406,11 @@ figures of those runs.
    ======================  =======================================================================  =====
    Item                    State                                                                    Run
    ======================  =======================================================================  =====
-   fex_stripe routing      detailed route bounded to its first pass, 29,589 router violations       032
-                           (run 037 routed to no violation, but its ECO route did not converge       037
-                           and no final database was written)
-   fex_stripe drc          516 markers under 11 rules, most on M4 and V4                            032
-   fex_stripe lvs          1,370 shorts among the router's violations, ``VDD`` to ``VSS`` among     032
-                           them
-   fex_stripe slack        setup -51.2 ps at SS, hold -9.9 ps at FF, shift hold -77.1 ps at SS      032
-                           from ``scan_in[0]``, no ECO repair (run 037 before its ECO: setup         037
-                           -27.3 ps at SS, hold -11.6 ps at FF)
-   fex_stripe clocks       clock slew 113.2 ps at TT against 60 ps on 10 clock pins                 032
-   fex_stripe electrical   37 pins over the 320 ps slew limit at SS                                 032
+   fex_stripe slack        setup -2.5 ps at SS on one endpoint after the ECO round; hold met at     041
+                           both corners in both modes
+   fex_stripe clocks       clock slew 70.9 ps at TT against 60 ps on 9 clock pins of one            041
+                           ``u_generator`` leaf
+   fex_stripe electrical   17 pins over the 320 ps slew limit at FF, worst 327.3 ps                 041
    fex_top routing         detailed route bounded to its first pass, 17,429 router violations       033
    fex_top ir              static drop 3.02% on ``VDD`` and 2.79% on ``VSS`` against 1.5%           033
    fex_top drc             2,653 markers under 19 rules on the windows the deck ran                 033
@@ -427,11 +421,10 @@ figures of those runs.
    fex_top clocks          descriptor port registers up to 73.7 ps after the mean against 50 ps,    033
                            clock slew 224 ps at TT on 215 clock pins
    fex_top electrical      37 pins over the 320 ps slew limit at SS, worst 668 ps                   033
-   fex_top levels          the partition's sign-off report says FAIL on rows since removed, and     032
-                           has not been repeated
+   fex_top levels          the partition's sign-off says FAIL on slack, clocks and electrical       041
    flat timing             setup -263.5 ps at SS, hold -120.0 ps at FF across both levels           033
-   hold at FF              partition -9.9 ps, top -36.0 ps, flat -120.0 ps                          032, 033
-   IR split                partition 0.43% within its share, top 3.02% over its share               032, 033
+   hold at FF              partition met, top -36.0 ps, flat -120.0 ps                              041, 033
+   IR split                partition 0.43% within its share, top 3.02% over its share               041, 033
    ======================  =======================================================================  =====
 
 The view checks of section 9 add the items below, found on the views of
