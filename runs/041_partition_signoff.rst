@@ -87,3 +87,31 @@ then runs ``repair_design`` with a 5% slew margin, setup repair with a
 2 ps margin and hold repair, and routes the changed nets as the ECO stage
 does. Its repair split the one leaf, added 3 buffers for slew, and
 changed 21 cells and 46 nets in all.
+
+.. code-block:: text
+
+   clock slew at TT: worst 70.9 ps, 1 leaves over 60.0 ps
+   eco: clock leaf clknet_2_1_0_u_generator\/prefix_clk split (9 pins, up to 70.9 ps at TT)
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   eco: 21 cells new, resized or moved; 46 nets routed again
+   eco: 227 violations after detailed route
+   closed SS: setup worst 3.5 TNS 0.0, hold worst 12.4 ps
+   closed FF: setup worst 155.9 TNS 0.0, hold worst 4.9 ps
+
+The route met the same pin without access at 40% of its first pass, 18 um
+from the nearest changed cell, and lost 28 minutes to the retry. Its
+passes then read 929, 597, 594 and 235, and 227 markers stood from the
+fourth pass to the last, 164 of them on clock nets. The stage took
+2 h 35 min, 10 minutes of it paused for memory beside the sign-off run.
+Its own report after extraction shows no slew, capacitance or fanout
+miss.
+
+The final stage read the ECO database rather than the closing round's at
+first, and was pointed at the new stage before its sign-off run.
+
+The pin without access recurs in every round on this database, so the
+next round should find pins without access points before its route
+(the router's pin access alone takes about a minute here) and destroy
+their nets' wires up front.
