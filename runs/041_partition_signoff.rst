@@ -115,3 +115,11 @@ The pin without access recurs in every round on this database, so the
 next round should find pins without access points before its route
 (the router's pin access alone takes about a minute here) and destroy
 their nets' wires up front.
+
+On the closing round's final database (6_final) and its views, the
+project's own checks were run: the shift simulation through all four
+chains (16,039 flops) passes, the layout check passes every item (53.2%
+of the core with the SRAMs, 16.0% SLVT), and no netlist or DEF of the
+partition holds a 256x128 instance. The views were written one corner a
+session. The sign-off run on this database was started at the end of the
+session.

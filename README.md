@@ -11,7 +11,7 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Partition after routing, run 032 (metal layers)](runs/pnr/fex_stripe_route.png)
+![Partition after routing and its closing ECO round, run 041 (metal layers)](runs/pnr/fex_stripe_route.png)
 
 ![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
 
@@ -27,9 +27,11 @@ been routed on the routed partition's views.
   power (133.6 mW) and IR (0.43%), and left three misses: setup -2.5 ps at
   the slow corner on one endpoint, clock slew 70.9 ps at the typical
   corner on 9 pins of one leaf, and 17 pins up to 327 ps against the
-  320 ps slew limit. The closing round (stage `6_3_close`) splits that
-  leaf and repairs slew and setup; its result and its sign-off are
-  recorded in record 041 when they exist. Power and timing through the
+  320 ps slew limit. The closing round (stage `6_3_close`) split that
+  leaf and added 3 slew buffers, and ended at +3.5 ps setup and +4.9 ps
+  hold on its own extraction. On its final database the shift simulation,
+  the layout check and the 256x128 check pass; its sign-off run is
+  recorded in record 041 once it has ended. Power and timing through the
   SRAMs are estimates (typical-only SRAM views).
 - Top, run 042 (record 042), on the routed partition's views: the new
   tree keeps the port capture registers within 39 ps of the mean at both
