@@ -406,11 +406,8 @@ figures of those runs.
    ======================  =======================================================================  =====
    Item                    State                                                                    Run
    ======================  =======================================================================  =====
-   fex_stripe slack        setup -2.5 ps at SS on one endpoint after the ECO round; hold met at     041
-                           both corners in both modes
-   fex_stripe clocks       clock slew 70.9 ps at TT against 60 ps on 9 clock pins of one            041
-                           ``u_generator`` leaf
-   fex_stripe electrical   17 pins over the 320 ps slew limit at FF, worst 327.3 ps                 041
+   fex_stripe slack        hold -0.25 ps at FF on one endpoint after the closing round; setup       041
+                           met (+3.5 ps)
    fex_top routing         detailed route bounded to its first pass, 17,429 router violations       033
    fex_top ir              static drop 3.02% on ``VDD`` and 2.79% on ``VSS`` against 1.5%           033
    fex_top drc             2,653 markers under 19 rules on the windows the deck ran                 033
@@ -421,9 +418,9 @@ figures of those runs.
    fex_top clocks          descriptor port registers up to 73.7 ps after the mean against 50 ps,    033
                            clock slew 224 ps at TT on 215 clock pins
    fex_top electrical      37 pins over the 320 ps slew limit at SS, worst 668 ps                   033
-   fex_top levels          the partition's sign-off says FAIL on slack, clocks and electrical       041
+   fex_top levels          the partition's sign-off says FAIL on one hold path at FF (-0.25 ps)     041
    flat timing             setup -263.5 ps at SS, hold -120.0 ps at FF across both levels           033
-   hold at FF              partition met, top -36.0 ps, flat -120.0 ps                              041, 033
+   hold at FF              partition -0.25 ps, top -36.0 ps, flat -120.0 ps                         041, 033
    IR split                partition 0.43% within its share, top 3.02% over its share               041, 033
    ======================  =======================================================================  =====
 

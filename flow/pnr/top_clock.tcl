@@ -578,8 +578,13 @@ dict for {root pins} $partition_clocks {
   set groups {}
   set index 0
   foreach {pin tap} $taps {
+    # A tap with no top register near it drives its partition pin alone.
+    # With the dealer's port registers placed freely, no ring_clk register
+    # stood nearest tap 3 (run 043).
     if {![dict exists $members $tap]} {
-      error "cts: tap $index of $clock at x [format %.1f [expr {[pin_x $pin] / double($dbu)}]] takes no register"
+      puts "cts: tap $index of $clock at x [format %.1f [expr {[pin_x $pin] / double($dbu)}]] drives its partition pin alone"
+      incr index
+      continue
     }
     set kinds {}
     foreach {kind sink} [dict get $members $tap] {

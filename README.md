@@ -16,10 +16,10 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 ![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
 
 **Status: not signed off.** The RTL is frozen (see below). The partition
-has been routed to convergence, repaired on its routed database and run
-through the sign-off command (run 041), which failed only on three small
-misses that a closing repair round now addresses. The top has not yet
-been routed on the routed partition's views.
+has been routed to convergence, repaired on its routed database in two
+rounds and run through the sign-off command (run 041), which fails on one
+hold path at the fast corner, short by 0.25 ps. The top has not yet been
+routed on the routed partition's views.
 
 - Partition, run 041 (record 041), from run 037's converged route: the ECO
   stage added 89 cells and resized 4 with every other cell locked. Its
@@ -30,9 +30,11 @@ been routed on the routed partition's views.
   320 ps slew limit. The closing round (stage `6_3_close`) split that
   leaf and added 3 slew buffers, and ended at +3.5 ps setup and +4.9 ps
   hold on its own extraction. On its final database the shift simulation,
-  the layout check and the 256x128 check pass; its sign-off run is
-  recorded in record 041 once it has ended. Power and timing through the
-  SRAMs are estimates (typical-only SRAM views).
+  the layout check and the 256x128 check pass, and the sign-off passes
+  every check but one: a hold path at the fast corner misses by 0.25 ps
+  on one endpoint, which the stage itself read at +4.9 ps or better.
+  Power and timing through the SRAMs are estimates (typical-only SRAM
+  views).
 - Top, run 042 (record 042), on the routed partition's views: the new
   tree keeps the port capture registers within 39 ps of the mean at both
   corners, but global route stopped at its -60 ps floor at -84.9 ps on
@@ -66,8 +68,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition -2.5 ps in its sign-off on one endpoint (run 041, before the closing round); top -84.9 ps at global route on the routed partition views (run 042), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 041, 042, 033 |
-| Hold at the fast corner | met | partition met, +0.5 ps worst in its sign-off (run 041); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps (run 033) | runs 041, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (run 041); top -84.9 ps at global route on the routed partition views (run 042), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 041, 042, 033 |
+| Hold at the fast corner | met | partition -0.25 ps on one endpoint in its sign-off (run 041); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps (run 033) | runs 041, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
