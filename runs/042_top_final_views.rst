@@ -54,3 +54,28 @@ the partition, whose code path does not change: its floorplan stage run
 with the edited script gave a DEF identical to run 037's, and its stamp was
 brought up to date by hand. The top's route, ECO and sign-off wait for a
 run with this change.
+
+Run 043 with the Fix
+====================
+
+Run 043 took the top from its floorplan again with the freed registers,
+on the views of run 041's closing round. The tree stage first stopped on
+its check that every tap takes a register: no ``ring_clk`` register stood
+nearest tap 3 any more. That tap now drives its partition pin alone. The
+intake region held 1,869 cells.
+
+.. code-block:: text
+
+   cts: tap 3 of ring_clk at x 928.8 drives its partition pin alone
+   cts: clk at SS, capture registers of the ports 343 from -39.9 to -1.2 ps
+   cts SS: setup worst -61.3 TNS -718.1, hold worst 19.3 ps
+   [INFO RSZ-0032] Inserted 2219 hold buffers.
+   global route before repair SS: setup worst -276.0 TNS -16169.0, hold worst -29.0 ps
+
+Freed, the port registers of stripe 3 still stood by the dealer: after
+the tree the path from ``stripe_data[249]`` to ``u_stripe3`` took 841 ps
+from the launch register's clock pin, with a last stage of 228 ps, and
+timing-driven global placement did not pull them east. They need
+regions of their own beside each partition's pixel pins, with the relay
+between. The stage's figure after repair was not awaited at the
+session's end.
