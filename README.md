@@ -40,7 +40,10 @@ routed on the routed partition's views.
   corners, but global route stopped at its -60 ps floor at -84.9 ps on
   the dealer's output registers for stripe 3, 800 um from that
   partition's pixel pins. Run 040's trials on earlier views had reached
-  -0.1 ps with the locked legalization (record 040).
+  -0.1 ps with the locked legalization (record 040). Run 043 freed those
+  registers from the intake region, but placement left them by the
+  dealer (-276.0 ps before repair); they need regions beside each
+  partition's pins.
 - Top, run 033 (record 032), the latest routed top: a detailed route
   bounded to its first pass, with 17,429 router violations; sign-off
   timing on the partition views -69.9 ps setup and -36.0 ps hold; static
