@@ -104,6 +104,8 @@ The items below are not sign-off items, and each is open.
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
 | Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen; in the case traced it was stable long before the capture, and no test covers the general case |
 | Review findings 1 to 3 | open, with their fixes, in the design review, section 3 |
+| Repeated code | `eco.tcl` keeps its own copies of the procedures in `eco_common.tcl`, and `top_clock.tcl` its own leaf split, until the partition's next rebuild, since an edit to `eco.tcl` starts its stage again on the routed database |
+| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses about 28 minutes to the retry |
 
 ## RTL freeze
 
