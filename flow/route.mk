@@ -2,7 +2,7 @@
 # route.mk : layout stages from scan chains to the final stream
 # ============================================================================
 
-ROUTE_STAGES := 5_1_tree 5_2_stitch 5_cts 6_1_global 6_route 6_2_eco 6_3_close 6_final
+ROUTE_STAGES := 5_1_tree 5_2_stitch 5_cts 6_1_global 6_route 6_2_eco 6_3_close 6_4_hold 6_final
 SCRIPT_5_1_tree     := clock_tree
 SCRIPT_5_2_stitch   := stitch
 SCRIPT_5_cts        := cts
@@ -10,6 +10,7 @@ SCRIPT_6_1_global   := global_route
 SCRIPT_6_route      := route
 SCRIPT_6_2_eco      := eco
 SCRIPT_6_3_close    := eco_close
+SCRIPT_6_4_hold     := hold_swap
 SCRIPT_6_final      := final
 PREVIOUS_5_1_tree   := 4_place
 PREVIOUS_5_2_stitch := 5_1_tree
@@ -18,7 +19,8 @@ PREVIOUS_6_1_global := 5_cts
 PREVIOUS_6_route    := 6_1_global
 PREVIOUS_6_2_eco    := 6_route
 PREVIOUS_6_3_close  := 6_2_eco
-PREVIOUS_6_final    := 6_3_close
+PREVIOUS_6_4_hold   := 6_3_close
+PREVIOUS_6_final    := 6_4_hold
 
 # The chains are stitched once the tree stands, in the order of its leaves.
 # Repair after the tree and at global route sees setup at the slow corner
@@ -30,6 +32,9 @@ CORNERS_6_1_global  := SS FF
 CORNERS_6_route     := SS
 CORNERS_6_2_eco     := SS FF
 CORNERS_6_3_close   := SS FF
+# The hold stage loads the fast corner alone, as the sign-off does, and
+# times the slow corner in sessions of its own.
+CORNERS_6_4_hold    := FF
 CORNERS_6_final     := SS
 # The top's tree stage also reads the fast corner, at which the partitions'
 # inside arrival is held to the top's registers as well.
@@ -53,6 +58,9 @@ EXTRA_top_6_2_eco      := $(PNR_DIR)/extract.tcl
 CLOSE_SCRIPTS          := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl clock_slew.tcl)
 EXTRA_stripe_6_3_close := $(CLOSE_SCRIPTS)
 EXTRA_top_6_3_close    := $(CLOSE_SCRIPTS)
+HOLD_SCRIPTS           := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl timing_probe.tcl)
+EXTRA_stripe_6_4_hold  := $(HOLD_SCRIPTS)
+EXTRA_top_6_4_hold     := $(HOLD_SCRIPTS)
 
 route_inputs = $(call inputs,$(1),$(2)) $(PNR_DIR)/setup_route.tcl \
                $(PNR_DIR)/settings/fex_$(1)_route.tcl $(SDC_$(1)) $(EXTRA_$(1)_$(2))

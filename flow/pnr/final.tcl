@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $out_dir/6_3_close.odb
+read_db $out_dir/6_4_hold.odb
 
 # Each threshold voltage has its own implant, and the filler beside a cell
 # must share it: the settings name the RVT fillers and decaps, and their
