@@ -50,3 +50,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 041c,fex_stripe,ECO closing round,run 041a's ECO database; clock leaves over 60 ps at TT split; repair_design with a 5% slew margin; setup margin 2 ps,77717,0.0035,0.0000,0.0049,0,227,,one u_generator leaf split; 3 slew buffers; 3 cells resized; 13 hold buffers; 21 cells and 46 nets changed; route retried once on DRT-1231 at the same untouched pin (28 min lost); 929 597 594 235 then 227 router markers (164 on clock nets); figures extracted; 2 h 35 min (record 041)
 041d,fex_stripe,sign-off,run 041c's final database (closing round),77698,0.0035,0.0000,-0.0003,0,0,13266,SIGNOFF FAIL on slack alone once the clocks and electrical pending rows are removed: hold -0.25 ps at FF in both modes on 1 of 33555 endpoints (accumulator to link store behind two clock gates 87 ps apart); every other check passes; shift simulation layout check and 256x128 check pass; recorded in runs/signoff.csv (record 041)
 043,fex_top,global route (cut off),run 041c's partition views; dealer port registers free of the intake region; a tap with no register drives its pin alone,28836,-0.2760,-16.169,-0.0290,0,,,figures before repair; after the tree -61.3 ps setup and 2219 hold buffers; stripe 3's port registers still by the dealer (841 ps to u_stripe3's pins); cut off at the session's end during repair (record 042)
+045a,fex_top,clock tree (stopped),run 041c's partition views; regions for the dealer's port registers beside each partition's pixel pins and for its relay,28836,-0.5016,-120.104,-0.0619,,,,figures after the tree before repair; each register's QN inverter stayed in the intake (1267 ps from a stripe 3 port register to its pin); stopped (record 045)
+045b,fex_top,placement (stopped),as run 045a with each port register's output inverter in its region,28836,-0.2746,,,,,,ideal clocks and estimated wires; the credit capture's reset gate stayed in the intake (1226 ps from stripe 3's pix_credit pin); stopped (record 045)
+046,fex_top,global route,as run 045b with the gate that alone drives a port register's data input in its region,28836,-0.0014,-0.0023,0.0080,0,,,placement +1.8 ps; after the tree +0.7 ps setup and 459 hold buffers; before repair -125.4 ps; 476 cells added with 36885 locked; 44 slew misses up to 412.9 ps on the ring packet repeaters; detailed route started (record 045)

@@ -104,7 +104,8 @@ proc place_region {name box members {exceptions {}}} {
     foreach pattern $exceptions {
       set member [expr {$member && ![string match $pattern $inst_name]}]
     }
-    if {$member} {
+    # A cell already in a region stays in it.
+    if {$member && [$inst getGroup] eq "NULL"} {
       $group addInst $inst
       incr count
     }
@@ -118,6 +119,85 @@ proc place_region {name box members {exceptions {}}} {
     }
   }
   puts [format "  region %-12s %4d cells  %9.3f %9.3f %9.3f %9.3f" $name $count {*}$box]
+}
+
+# Literal glob patterns for the cells beside the matching registers within
+# a module: the inverters and buffers that their outputs drive, and the gate
+# that drives a data input and has no other load. ASAP7's scan flop has only
+# QN, so each register's output passes an inverter, and a register with a
+# synchronous reset takes its data through a gate.
+proc register_neighbours {patterns module} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns {if {![string match $pattern $name]} continue; set pattern}]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set cells {}
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[[$load getInst] getMaster] getName]]} {
+            lappend cells [$load getInst]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [llength [$net getITerms]] == 2} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[[$driver getInst] getMaster] getName]]} {
+            lappend cells [$driver getInst]
+          }
+        }
+      }
+      foreach cell $cells {
+        if {[string match $module/* [$cell getName]]} {
+          lappend found [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$cell getName]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# A glob pattern for one element of a bus register, whose instance names
+# keep the escaped brackets of the netlist: base\[index\]
+proc bus_pattern {base index} {
+  return "[string map {[ \\[ ] \\] * \\* ? \\?} $base]\\\\\\\[$index\\\\\\\]"
+}
+
+# The dealer's registers and gate at one partition's pixel port: data,
+# first, configuration, valid and the credit capture, with their ties
+proc dealer_port_cells {stripe} {
+  global pixel_data_width pixel_config_width
+  set patterns [list [bus_pattern u_dealer/g_port $stripe].u_port_gate/* \
+    [bus_pattern u_dealer/stripe_valid $stripe]* [bus_pattern u_dealer/stripe_first $stripe]* \
+    [bus_pattern u_dealer/credit_capture $stripe]*]
+  for {set bit 0} {$bit < $pixel_data_width} {incr bit} {
+    lappend patterns [bus_pattern u_dealer/stripe_data [expr {$stripe * $pixel_data_width + $bit}]]*
+  }
+  for {set bit 0} {$bit < $pixel_config_width} {incr bit} {
+    lappend patterns [bus_pattern u_dealer/stripe_config [expr {$stripe * $pixel_config_width + $bit}]]*
+  }
+  return $patterns
+}
+
+# The x span, in um, of a placed macro's pins that match
+proc pin_span {inst pattern} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend xs [um [$box xMin]] [um [$box xMax]]
+  }
+  if {![llength $xs]} {
+    error "[$inst getName]: no pin matches $pattern"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+# A box of the given width centred on x, on sites, from y0 to y1
+proc strip_box {centre width y0 y1} {
+  set x0 [snap_down [expr {$centre - $width / 2}] 0.054]
+  return [list $x0 $y0 [expr {$x0 + round($width / 0.054) * 0.054}] $y1]
 }
 
 # ----------------------------------------------------------------------------
@@ -342,12 +422,22 @@ if {$level eq "fex_top"} {
   # normalizer west of the descriptor banks, and the packer in the strip
   # east of them by the descriptor pins. Each port gate joins the unit
   # beside its port, and the descriptor side's copy of the core port
-  # enable joins the packer. The dealer's relay and its registers at the
-  # partitions' pixel ports stay free: held in the intake, stripe 3's port
-  # registers stood 800 um from its pins, with 839 ps of wire and buffers
-  # against the 700 ps that the partition's budget leaves (run 042). The
-  # regions steer global placement only, and global_place.tcl removes them
-  # once it is done.
+  # enable joins the packer. The regions steer global placement only, and
+  # global_place.tcl removes them once it is done.
+  #
+  # The dealer's registers at each partition's pixel ports stand in the
+  # strip between that partition and the band's regions, centred on its
+  # pixel pins, and the relay that feeds stripes 2 and 3 stands halfway
+  # between the intake and stripe 3's ports. Held in the intake, stripe 3's
+  # port registers stood 800 um from its pins, with 839 ps of wire and
+  # buffers against the 700 ps that the partition's budget leaves (run 042);
+  # left free, global placement kept all four ports by the dealer (run 043).
+  # Each register's output inverter and reset gate join its region: left in
+  # the intake, stripe 3's inverters put 1,267 ps of wire and buffers
+  # between its port registers and its pins, and the credit capture's reset
+  # gate 1,226 ps between the pin and that register (trials of run 045).
+  # These regions come first, and a cell in one of them stays out of the
+  # intake.
   set region_y0 [expr {$band_y0 + $band_channel}]
   set intake_x1 [snap_down [expr {$core_x0 + $intake_width}] $site_width]
   set packer_x0 [snap_up [expr {$core_x1 - $packer_strip + $macro_halo}] $site_width]
@@ -355,9 +445,23 @@ if {$level eq "fex_top"} {
   set normalizer_x0 [snap_up [expr {$normalizer_x1 - $normalizer_width}] $site_width]
 
   puts "placement regions"
+  set strip_y0 [snap_up [expr {$band_y0 + $macro_halo}] $track_y]
+  set port_centres {}
+  foreach part $partitions stripe {0 1 2 3} {
+    lassign [pin_span $part pix_*] pin_x0 pin_x1
+    set centre [expr {($pin_x0 + $pin_x1) / 2}]
+    lappend port_centres $centre
+    set cells [dealer_port_cells $stripe]
+    place_region port$stripe [strip_box $centre $port_region_width $strip_y0 $region_y0] \
+      [concat $cells [register_neighbours $cells u_dealer]]
+  }
+  set relay_centre [expr {(($core_x0 + $intake_x1) / 2 + [lindex $port_centres 3]) / 2}]
+  set cells [list {u_dealer/relay_*} {u_dealer/u_relay_gate/*} [bus_pattern u_dealer/g_port 2].source_* \
+    [bus_pattern u_dealer/credit_relay 2]* [bus_pattern u_dealer/credit_relay 3]*]
+  place_region relay [strip_box $relay_centre $port_region_width $strip_y0 $region_y0] \
+    [concat $cells [register_neighbours $cells u_dealer]]
   place_region intake [list $core_x0 $region_y0 $intake_x1 $core_y1] \
-    [list u_dealer/* [port_driver pix_tready]] \
-    {u_dealer/relay_* u_dealer/u_relay_gate/* u_dealer/stripe_* u_dealer/credit_capture* u_dealer/g_port*}
+    [list u_dealer/* [port_driver pix_tready]]
   place_region normalizer [list $normalizer_x0 $region_y0 $normalizer_x1 $core_y1] \
     {u_normalizer/*}
   place_region packer [list $packer_x0 $region_y0 $core_x1 $core_y1] \

@@ -37,6 +37,12 @@ set intake_width        43.2
 # Run 033's DRC markers clustered in the normalizer at 86.4 um, where its
 # 17,673 cells stood densest, while the band west of it was nearly empty.
 set normalizer_width    172.8
+# The dealer's registers at each partition's pixel port, and its relay,
+# in the strip above the partitions (floorplan.tcl); the widths are the
+# pixel port's, from the specification's partition interface.
+set port_region_width   43.2
+set pixel_data_width    64
+set pixel_config_width  27
 
 # ----------------------------------------------------------------------------
 # Pins by side
