@@ -53,3 +53,5 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 045a,fex_top,clock tree (stopped),run 041c's partition views; regions for the dealer's port registers beside each partition's pixel pins and for its relay,28836,-0.5016,-120.104,-0.0619,,,,figures after the tree before repair; each register's QN inverter stayed in the intake (1267 ps from a stripe 3 port register to its pin); stopped (record 045)
 045b,fex_top,placement (stopped),as run 045a with each port register's output inverter in its region,28836,-0.2746,,,,,,ideal clocks and estimated wires; the credit capture's reset gate stayed in the intake (1226 ps from stripe 3's pix_credit pin); stopped (record 045)
 046,fex_top,global route,as run 045b with the gate that alone drives a port register's data input in its region,28836,-0.0014,-0.0023,0.0080,0,,,placement +1.8 ps; after the tree +0.7 ps setup and 459 hold buffers; before repair -125.4 ps; 476 cells added with 36885 locked; 44 slew misses up to 412.9 ps on the ring packet repeaters; detailed route started (record 045)
+044,fex_stripe,hold stage,run 041c's closed database; threshold-voltage swaps at FF alone,77698,0.0035,0.0000,0.0049,0,0,13266,8 swaps (no new placement or route); FF hold -0.25 to +4.89 ps with setup unchanged at +3.54 ps; 33 endpoints left between 4.89 and 6.0 ps; views byte-identical to run 041's; sign-off failed only on its emptied pending row fex_stripe:slack (record 044)
+044b,fex_stripe,sign-off,run 044's final database,77698,0.0035,0.0000,0.0049,0,0,13266,SIGNOFF PASS fex_stripe: 28 checks passed; power 133.6 mW and IR 0.43% (estimates); shift simulation layout check and 256x128 check pass; recorded in runs/signoff.csv (record 044)

@@ -9,11 +9,11 @@ fex_stripe,core_area_um2,50419.3
 fex_stripe,die_area_um2,51400
 fex_stripe,excepted_endpoints,284
 fex_stripe,exceptions,7
-fex_stripe,hold_slack_ns,-0.000252
+fex_stripe,hold_slack_ns,0.004887
 fex_stripe,keypoint_cycles_times_lanes,400
 fex_stripe,max_delays_ns,1
 fex_stripe,period_ns,1
-fex_stripe,power_mw,133.586
+fex_stripe,power_mw,133.585
 fex_stripe,setup_slack_ns,0.003536
 fex_stripe,synth_cells,77698
 fex_stripe,timed_endpoints,67246
