@@ -18,10 +18,11 @@ M7 and brings its supply to M9. Both levels run at 1.0 GHz on ``clk`` and
 250 MHz on ``ring_clk``. The ports, registers and ordering rules are those
 of the interface description.
 
-The block is not signed off. Both routed databases come from detailed
-routes bounded to the router's first pass, without the ECO repair, and
-every figure below carries the run that produced it. Figures from the
-partition's run 035 and the top's next run will replace them.
+The partition is signed off (run 044b, SIGNOFF PASS on its final
+database); the top is not. The latest routed top (run 033) comes from a
+detailed route bounded to the router's first pass, without the ECO
+repair, and every figure below carries the run that produced it. The
+top's figures will be replaced from its next routed database.
 
 2. Pins
 =======
@@ -406,8 +407,6 @@ figures of those runs.
    ======================  =======================================================================  =====
    Item                    State                                                                    Run
    ======================  =======================================================================  =====
-   fex_stripe slack        hold -0.25 ps at FF on one endpoint after the closing round; setup       041
-                           met (+3.5 ps)
    fex_top routing         detailed route bounded to its first pass, 17,429 router violations       033
    fex_top ir              static drop 3.02% on ``VDD`` and 2.79% on ``VSS`` against 1.5%           033
    fex_top drc             2,653 markers under 19 rules on the windows the deck ran                 033
@@ -418,10 +417,9 @@ figures of those runs.
    fex_top clocks          descriptor port registers up to 73.7 ps after the mean against 50 ps,    033
                            clock slew 224 ps at TT on 215 clock pins
    fex_top electrical      37 pins over the 320 ps slew limit at SS, worst 668 ps                   033
-   fex_top levels          the partition's sign-off says FAIL on one hold path at FF (-0.25 ps)     041
    flat timing             setup -263.5 ps at SS, hold -120.0 ps at FF across both levels           033
-   hold at FF              partition -0.25 ps, top -36.0 ps, flat -120.0 ps                         041, 033
-   IR split                partition 0.43% within its share, top 3.02% over its share               041, 033
+   hold at FF              partition met (+4.89 ps), top -36.0 ps, flat -120.0 ps                   044, 033
+   IR split                partition 0.43% within its share, top 3.02% over its share               044, 033
    ======================  =======================================================================  =====
 
 The view checks of section 9 add the items below, found on the views of

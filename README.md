@@ -11,46 +11,41 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Partition after routing and its closing ECO round, run 041 (metal layers)](runs/pnr/fex_stripe_route.png)
+![Partition after routing, its closing ECO round and the hold stage, run 044 (metal layers; the hold stage moved no wire)](runs/pnr/fex_stripe_route.png)
 
 ![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The partition
-has been routed to convergence, repaired on its routed database in two
-rounds and run through the sign-off command (run 041), which fails on one
-hold path at the fast corner, short by 0.25 ps. The top has not yet been
-routed on the routed partition's views.
+**Status: partition signed off, top not signed off.** The RTL is frozen
+(see below). The partition passes the sign-off command in full (run 044b).
+The top has been placed and globally routed on the routed partition's
+views (run 046) and its detailed route is the next step.
 
-- Partition, run 041 (record 041), from run 037's converged route: the ECO
-  stage added 89 cells and resized 4 with every other cell locked. Its
-  sign-off passed routing, LVS, DRC, hold at both corners in both modes,
-  power (133.6 mW) and IR (0.43%), and left three misses: setup -2.5 ps at
-  the slow corner on one endpoint, clock slew 70.9 ps at the typical
-  corner on 9 pins of one leaf, and 17 pins up to 327 ps against the
-  320 ps slew limit. The closing round (stage `6_3_close`) split that
-  leaf and added 3 slew buffers, and ended at +3.5 ps setup and +4.9 ps
-  hold on its own extraction. On its final database the shift simulation,
-  the layout check and the 256x128 check pass, and the sign-off passes
-  every check but one: a hold path at the fast corner misses by 0.25 ps
-  on one endpoint, which the stage itself read at +4.9 ps or better.
-  Power and timing through the SRAMs are estimates (typical-only SRAM
-  views).
-- Top, run 042 (record 042), on the routed partition's views: the new
-  tree keeps the port capture registers within 39 ps of the mean at both
-  corners, but global route stopped at its -60 ps floor at -84.9 ps on
-  the dealer's output registers for stripe 3, 800 um from that
-  partition's pixel pins. Run 040's trials on earlier views had reached
-  -0.1 ps with the locked legalization (record 040). Run 043 freed those
-  registers from the intake region, but placement left them by the
-  dealer (-276.0 ps before repair); they need regions beside each
-  partition's pins.
+- Partition, run 044 (record 044), from run 041's closed database: a hold
+  stage (`6_4_hold`) with the fast corner alone loaded gave 8 cells a
+  slower threshold voltage, with no new placement or route, and took hold
+  at FF from -0.25 to +4.89 ps with setup unchanged at +3.5 ps. The
+  sign-off of its final database gives SIGNOFF PASS on all 28 checks
+  (run 044b); power 133.6 mW and IR 0.43% are estimates (typical-only
+  SRAM views). The shift simulation, the layout check and the 256x128
+  check pass on the same database. 33 endpoints keep less than the 6 ps
+  of hold that flat timing may take from them (down to 4.89 ps).
+- Top, run 046 (record 045): the dealer's port registers now stand in
+  regions beside each partition's pixel pins, with the relay between.
+  Setup +1.8 ps at placement, 459 hold buffers after the tree (2,219 in
+  run 043), and -1.4 ps setup with +8.0 ps hold at FF after repair at
+  global route, with no overflow. Its detailed route was started from
+  that database.
+- Top, runs 042 and 043 (record 042): global route stopped at -84.9 ps
+  with the dealer's port registers for stripe 3 held in the intake,
+  800 um from that partition's pins, and -276.0 ps before repair with
+  them free, which the regions of run 046 replaced.
 - Top, run 033 (record 032), the latest routed top: a detailed route
   bounded to its first pass, with 17,429 router violations; sign-off
   timing on the partition views -69.9 ps setup and -36.0 ps hold; static
   drop 3.02% on the old grid (0.91% estimated on the denser grid, run
   036); 571.4 mW for the whole block on the workload (estimate).
 - Gate-level runs pass from all-one and random flip-flop states under the
-  power-up rule on the partition's final netlist (run 041) and on the
+  power-up rule on the partition's final netlist (run 044b) and on the
   routed netlists of run 033.
 - Flat timing across both levels missed in run 033 (-263.5 ps setup at the
   slow corner and -120.0 ps hold at the fast one); it has not been run
@@ -71,8 +66,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (run 041); top -84.9 ps at global route on the routed partition views (run 042), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 041, 042, 033 |
-| Hold at the fast corner | met | partition -0.25 ps on one endpoint in its sign-off (run 041); top -36.0 ps in its sign-off (125 endpoints), flat -120.0 ps (run 033) | runs 041, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (run 044b); top -1.4 ps at global route on the routed partition views (run 046), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 044b, 046, 033 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (run 044b); top +8.0 ps at global route (run 046), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 044b, 046, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -85,7 +80,7 @@ is an estimate.
 | Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 032), 253.2 x 203.0 um | runs 031, 032 |
 | Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 041); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 041, 033, 036 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 044b); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 041, 033, 036 |
 | SLVT share | at most 28% of cells | partition 15.9% routed (fill and decap not counted); top 12.8% routed | runs 032, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
