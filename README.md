@@ -85,7 +85,7 @@ is an estimate.
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
 | RTL coverage | 90% of lines and branches | partition 100% and 100% (run 032), top 99.8% and 99.2% (run 033) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 of 30 and 16 of 20; whole block 27 of 30 and 20 of 20 | signoff mutants (record 022) |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 of 30 and 16 of 20; whole block 27 of 30 and 20 of 20 | signoff mutants (records 022, 047) |
 
 ## Known weaknesses
 
@@ -93,9 +93,10 @@ The items below are not sign-off items, and each is open.
 
 | Item | State |
 |---|---|
-| Bench runtime | 41 s in the partition's sign-off of run 041 against the sign-off command's 40 s note; the workload's length follows from the stall-free density claim, and the other runs' idle cycles are the stalls that they test |
+| Bench runtime | 41 to 46 s in the partition's sign-off runs 041 to 047 against the sign-off command's 40 s note; the workload's length follows from the stall-free density claim, and the other runs' idle cycles are the stalls that they test |
 | CI time | 48 minutes against the 20-minute aim (section Building) |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
+| Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
 | Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen; in the case traced it was stable long before the capture, and no test covers the general case |
 | Review findings 1 to 3 | open, with their fixes, in the design review, section 3 |
