@@ -13,7 +13,7 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 
 ![Partition after routing, its closing ECO round and the hold stage, run 044 (metal layers; the hold stage moved no wire)](runs/pnr/fex_stripe_route.png)
 
-![Top after routing, run 033 (metal layers)](runs/pnr/fex_top_route.png)
+![Top after placement, run 046: four partitions (south), the descriptor and header SRAMs (north-east), the dealer's port registers above each partition's pixel pins](runs/pnr/fex_top_place.png)
 
 **Status: partition signed off, top not signed off.** The RTL is frozen
 (see below). The partition passes the sign-off command in full (run 044b).
