@@ -190,7 +190,7 @@ Each finding gives its failing case. Severity is high where a run or a
 function fails, medium where a stated figure, budget or check does not hold,
 and low where nothing fails yet. The fixes listed are not yet made, and a
 figure given as an estimate was worked out by hand from the runs named.
-Findings 4, 5 and 8 were fixed, and 6 and 7 in the scripts, as noted in
+Findings 2, 4, 5 and 8 were fixed, and 6 and 7 in the scripts, as noted in
 their rows.
 
 3.1 Sampling Array
@@ -240,7 +240,13 @@ and the local burst limit.
      - An elaboration check that stops for any LANES other than 5, and the
        specification's throughput section states that the array is built
        for five lanes.
-     - no test yet (an elaboration with LANES = 4 that must stop)
+     - ``scripts/check_lane_count.sh`` in CI, which elaborates the
+       partition with Yosys at LANES = 5, 4 and 8 and requires the last two
+       to stop on the describer's message (seen to fail on the RTL before
+       the check). Fixed: ``fex_describer`` stops elaboration for any
+       LANES other than 5, and the specification's throughput section
+       states that the array is built for five lanes. The synthesized
+       netlists of both levels are unchanged by it.
    * - 3
      - A size-21 keypoint is ready about 192 cycles before its deadline.
        With 80 cycles a keypoint, the k-th of several keypoints d columns

@@ -528,9 +528,11 @@ over the 25 samples of subregion q. Each value fits a 20-bit signed number.
 --------------------------
 
 The weighting array has LANES lanes, each weighing one sample per cycle, so a
-keypoint takes 400 / LANES cycles. LANES may be 4, 5 or 8, because 400 /
-LANES must be a whole number of at least 48 cycles, the fetch time of the
-largest lattice. The design uses LANES = 5 (section 9.6).
+keypoint takes 400 / LANES cycles. 400 / LANES must be a whole number of at
+least 48 cycles, the fetch time of the largest lattice, which allows 4, 5 or
+8 lanes. The array is built for LANES = 5 (section 9.6). The Haar buffer, the
+lanes' samples 5c + k and the accumulator's column order assume five lanes,
+so elaboration stops for any other value.
 
 From a bank address to a Haar response that uses the word takes at most six
 cycles. The latency is counted for every response of every sample row, from

@@ -134,6 +134,7 @@ stripe_lane &
 step design-json python3 scripts/write_design_json.py --check
 step shape-filter make --no-print-directory test-shapes
 step four-state bash scripts/four_state.sh
+step lane-count bash scripts/check_lane_count.sh
 
 wait
 
@@ -141,7 +142,7 @@ wait
 # Results
 # ============================================================================
 
-steps=(design-json shape-filter four-state synth-stripe place-stripe scan-stripe
+steps=(design-json shape-filter four-state lane-count synth-stripe place-stripe scan-stripe
        early-stripe floorplan-stripe synth-top early-top no-256x128 bench-stripe bench-top)
 failed=()
 echo

@@ -286,4 +286,11 @@ module fex_describer #(
     .stat_kpt_count (stat_kpt_count)
   );
 
+  // Lane count
+  // The Haar buffer, the lane weights and the accumulator's column order are
+  // built for five lanes, so any other count would give wrong descriptors.
+  if (LANES != 5) begin : g_lane_count
+    $fatal(1, "fex_describer: the sampling array is built for LANES = 5, not %0d", LANES);
+  end
+
 endmodule

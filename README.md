@@ -128,7 +128,7 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, on `THREADS` threads in all (CI gives it 14): bench, coverage and mutants of both levels, design and lock checks, shape filter, four-state run, partition through global placement, its chains stitched after its tree with a shift simulation through every chain, early sign-off of both levels, floorplan check |
+| `make ci` | the test command, on `THREADS` threads in all (CI gives it 14): bench, coverage and mutants of both levels, design and lock checks, shape filter, four-state run, lane-count elaboration check, partition through global placement, its chains stitched after its tree with a shift simulation through every chain, early sign-off of both levels, floorplan check |
 | `make synth-stripe`, `make synth-top` | ORFS synthesis into `build/synth/` |
 | `make pnr-stripe`, `make pnr-top` | own layout stages to placement |
 | `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, two ECO rounds on the routed database (repair, then the closing round for clock leaves, slew and setup), fill and GDS |
