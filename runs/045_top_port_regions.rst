@@ -82,3 +82,25 @@ misses, up to 412.9 ps on the ring packet's repeaters (``u_ring_node/u_packet``)
 which the ECO round's design repair takes. With no overflow and setup
 within 2 ps, detailed routing started from this database, unbounded, on
 10 threads.
+
+Detailed Route (Cut Off)
+========================
+
+The unbounded route of run 046 (10 threads) was read from its log while it
+ran. It was cut off in its third pass when the session ended, and the build
+folder was lost with the machine, so no routed database or log remains.
+
+.. table:: Detailed route by pass (run 046, from the running log)
+
+   ====  ==========================  ==========
+   Pass  Violations                  Time
+   ====  ==========================  ==========
+   0     16,177                      75 min
+   1     2,994                       --
+   2     about 194 at 70% of pass    cut off
+   ====  ==========================  ==========
+
+The route was falling by pass and had not stopped converging. The first
+pass counted 1,252 fewer violations than run 033's bounded route (17,429).
+The next top route starts again from global route on the partition views
+of the rebuilt partition.
