@@ -170,8 +170,17 @@ signoff: route-stripe abstract-stripe route-top views-top
 	$(MAKE) --no-print-directory check-no-256x128
 	$(MAKE) --no-print-directory scan-shift-stripe scan-shift-top
 	$(MAKE) --no-print-directory flat-timing
-	signoff run signoff/fex_stripe.toml --out $(BUILD)/signoff/fex_stripe
-	signoff run signoff/fex_top.toml --out $(BUILD)/signoff/fex_top
+	signoff run signoff/fex_stripe.toml --record --out $(BUILD)/signoff/fex_stripe
+	signoff run signoff/fex_top.toml --record --out $(BUILD)/signoff/fex_top
+	@if $(call verdict_pass,fex_stripe) && $(call verdict_pass,fex_top); then \
+	  signoff run signoff/fex_stripe.toml --release --out $(BUILD)/signoff/fex_stripe_release && \
+	  signoff run signoff/fex_top.toml --release --out $(BUILD)/signoff/fex_top_release; \
+	else \
+	  echo "release runs left out: a level is not signed off"; \
+	fi
+
+# A level's verdict in its last sign-off run, $(1) the level
+verdict_pass = $(PYTHON) -c "import json, sys; sys.exit(json.load(open('$(BUILD)/signoff/$(1)/report.json'))['verdict'] != 'PASS')"
 
 # ============================================================================
 # Hand-off

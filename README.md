@@ -136,7 +136,7 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make check-floorplan`, `make check-layout` | floorplan, Vt share, outline and scan targets of both placed or final levels |
 | `make scan-shift-stripe`, `make scan-shift-top` | shift simulation through every chain of a routed level |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat in OpenSTA, at the slow and fast corners |
-| `make signoff` | every level from its netlist to GDS and views, the checks above, then `signoff run` at both levels |
+| `make signoff` | every level from its netlist to GDS and views, the checks above, then `signoff run --record` at both levels, and `signoff run --release` at both once both give SIGNOFF PASS |
 | `make pnr-images`, `make route-images` | layout pictures in `runs/pnr/`: placed databases, and the final GDS (metal layers) |
 | `make shapes`, `make test-shapes` | SRAM shape filter, and its run on a withdrawn shape |
 
