@@ -66,6 +66,7 @@
  "bench": {
   "top": "fex_tb",
   "files": [
+   "tb/fex_bench_probe.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/fex_tb.sv"
   ],

@@ -66,6 +66,7 @@
    "rtl/top/fex_reset_sync.sv",
    "rtl/top/fex_ring_node_top.sv",
    "rtl/top/fex_top.sv",
+   "tb/fex_bench_probe.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/fex_tb.sv"
   ],

@@ -190,8 +190,9 @@ Each finding gives its failing case. Severity is high where a run or a
 function fails, medium where a stated figure, budget or check does not hold,
 and low where nothing fails yet. The fixes listed are not yet made, and a
 figure given as an estimate was worked out by hand from the runs named.
-Findings 2, 4, 5 and 8 were fixed, and 6 and 7 in the scripts, as noted in
-their rows.
+Findings 2, 3, 4, 5 and 8 were fixed, 6 and 7 in the scripts, and 1 is
+covered by the bench while its counter stays as it is, as noted in their
+rows.
 
 3.1 Sampling Array
 ------------------
@@ -227,7 +228,16 @@ and the local burst limit.
        into the banks and carry it with the rotated word, so that the
        counter measures the bank path, and a longer path then fails the
        bench's latency check.
-     - no test yet
+     - the bench's bank latency monitor in every RTL run. The SRAM and clock
+       gate models report each integral bank read and each load of the Haar
+       response registers, and the bench counts every response from the
+       cycle the banks take the row tile's address, failing above 6 cycles.
+       ``FIGURE bank_read_latency_cycles`` now comes from the monitor. On an
+       RTL copy with one more register between the crossbar and the
+       describer (load tags one stage longer) every run failed with
+       responses of 7 cycles while every descriptor matched and
+       BANK_LATENCY still read 6. The counter itself is unchanged (RTL
+       frozen), and gate-level runs leave the monitor out.
    * - 2
      - ``fex_stripe`` and ``fex_describer`` take LANES as a parameter, and
        the specification allows 4, 5 or 8, but the Haar buffer, the lanes'
@@ -241,7 +251,7 @@ and the local burst limit.
        specification's throughput section states that the array is built
        for five lanes.
      - ``scripts/check_lane_count.sh`` in CI, which elaborates the
-       partition with Yosys at LANES = 5, 4 and 8 and requires the last two
+       partition with Verilator at LANES = 5, 4 and 8 and requires the last two
        to stop on the describer's message (seen to fail on the RTL before
        the check). Fixed: ``fex_describer`` stops elaboration for any
        LANES other than 5, and the specification's throughput section
@@ -263,8 +273,15 @@ and the local burst limit.
      - State the limit for LANES = 5 in the deadline section and the
        budgets: three keypoints at the least spacing, and five when they
        are at least 32 columns apart, from 192 - (80 - d) k >= 0.
-     - ``burst21`` checks each stall against the forecast. No run checks
-       the stated limit (no test yet).
+     - ``burst21``, whose stripe 2 now holds three size-21 keypoints two
+       columns apart and five 34 columns apart and must hold no frame, and
+       whose stripe 0 still stalls against the forecast. The limit stated
+       in the fix was wrong: five keypoints 32 columns apart stalled two
+       frames, and 33 apart one, whenever the first one's x was not a
+       multiple of 4, because its spill tile takes one more frame. The
+       deadline section and the budgets now state 34 columns, from
+       184 - (80 - d) k >= 0. Bursts in several partitions at once are
+       not run.
 
 3.2 Port Closing and Reset Sequencing
 -------------------------------------

@@ -421,13 +421,29 @@ store has room for the whole keypoint before it.
 
 The spill word of the oldest row, at its right end, is overwritten 16 word
 steps (64 cycles) after the deadline, and the lattice fetch reads it within
-that time. A size-21 keypoint is ready about 193 cycles before its deadline.
-With LANES = 5 a keypoint takes 80 cycles, so the k-th of several size-21
-keypoints d columns apart in one row starts about (80 - d) k cycles after it
-is ready. Three such keypoints at any spacing, and five at least 32 columns
-apart, are described without a stall. A denser local burst stops the stream
-until the queue has caught up (in run 033, ``burst21`` stalled 39 frames on
-six keypoints 11 columns apart). The output is unchanged by such a stall.
+that time.
+
+A size-21 keypoint at column x is ready 48 word steps before the write
+reaches its deadline word (49 when x is a multiple of 4 or x = 31), since
+word (x + 31) div 4 of row y + 31 and word max(0, (x - 32) div 4) of row
+y + 32 lie that far apart on the running word index. The fetch sees the
+keypoint in the frame after that word is written, which leaves 188 cycles
+(192). With LANES = 5 a keypoint takes 80 cycles, so the k-th (k = 0, 1, 2
+and on) of several size-21 keypoints d columns apart in one row starts about
+(80 - d) k cycles after it is ready. When the first of them has a spill word
+(x not a multiple of 4), its spill tile takes the prefetch slot of one more
+frame. A burst is therefore described without a stall while
+184 - (80 - d) k >= 0 for its last keypoint: three keypoints at the least
+spacing of two columns, and five at least 34 columns apart. Five keypoints
+32 or 33 columns apart stall the stream for one or two frames unless the
+first one's x is a multiple of 4.
+
+These limits hold while the top takes each record as it finishes. The merge
+takes one record every 32 cycles, so bursts in more than two partitions at
+once can pause sampling at band ends and stall sooner. A denser local burst
+stops the stream until the queue has caught up (``burst21`` stalls 39 frames
+on six keypoints 11 columns apart in stripe 0). The output is unchanged by
+such a stall.
 
 9. Descriptor
 =============
@@ -582,8 +598,10 @@ cycles counted, as KPT_CYCLES holds them. A keypoint that pauses at a band
 end while the link store is full (section 8.3) takes longer by the frames of
 the pause.
 
-The bench's sustained workload run, in the sign-off runs of both levels
-(record 032), measures the figures below in all four partitions.
+The bench measures the latency in every RTL run, from the reads at the SRAM
+models' ports to the loads at the Haar response registers' clock gates, and
+fails above six cycles. Its sustained workload run measured the figures
+below in all four partitions, at both levels (run 049).
 
 .. table:: Latency and throughput against the plan
 
@@ -865,6 +883,8 @@ The main figures of the design follow from the requirements as below.
    Top keypoint rate                7.8 per 1000 px   1000 / 32 per 4000 pixels
    Stall-free density               7 per 1000 px     per stripe, below 7.8 with margin
    Bank address to Haar response    6 cycles          section 9.5
+   Local size-21 burst              3 at 2 columns,   184 - (80 - d) k >= 0, section 8.3
+                                    5 at 34 columns
    Pixel pin to first flip-flop     320 ps            1000 - 650 - 30
    Descriptor pin to flip-flop      520 ps            1000 - 450 - 30
    Ring pin to flip-flop            2170 ps           4000 - 1800 - 30

@@ -10,7 +10,8 @@ rtl=${RTL_DIR:-$root/rtl}
 work=${LANE_CHECK_DIR:-$root/build/lane_count}
 mkdir -p "$work"
 
-sources=("$rtl"/common/*.sv "$rtl"/stripe/*.sv "$root"/tb/models/ICGx1_ASAP7_75t_R.sv "$root"/tb/models/fakeram_256x64.sv)
+sources=("$root"/tb/fex_bench_probe.sv "$rtl"/common/*.sv "$rtl"/stripe/*.sv
+         "$root"/tb/models/ICGx1_ASAP7_75t_R.sv "$root"/tb/models/fakeram_256x64.sv)
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "LANE COUNT FAIL missing source $file"
@@ -22,13 +23,13 @@ done
 # Elaboration
 # ============================================================================
 
-# Yosys with read_slang is the synthesis front end. The built count must
-# elaborate, and every other count that the parameter's range allows must
-# stop on the describer's own message.
+# Verilator elaborates as the bench does. The built count must pass, and
+# every other count that the parameter's range allows must stop on the
+# describer's own message.
 status=0
 for lanes in 5 4 8; do
   log=$work/lanes_$lanes.log
-  yosys -p "read_slang --top fex_stripe -G LANES=$lanes ${sources[*]}; hierarchy -top fex_stripe" > "$log" 2>&1
+  verilator --lint-only -Wno-lint -Wno-style --top-module fex_stripe -GLANES=$lanes "${sources[@]}" > "$log" 2>&1
   result=$?
   if [ "$lanes" -eq 5 ]; then
     if [ $result -eq 0 ]; then

@@ -13,7 +13,7 @@ cd "$root"
 if [ "$#" -gt 0 ]; then
   sources=("$@")
 else
-  sources=(rtl/common/*.sv rtl/stripe/*.sv rtl/top/*.sv tb/models/*.sv)
+  sources=(tb/fex_bench_probe.sv rtl/common/*.sv rtl/stripe/*.sv rtl/top/*.sv tb/models/*.sv)
 fi
 
 for file in "${sources[@]}"; do

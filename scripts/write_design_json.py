@@ -21,7 +21,7 @@ RUNS = [
     "+test=group_turn",
 ]
 
-BENCH_FILES = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/fex_tb.sv"]
+BENCH_FILES = ["tb/fex_bench_probe.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/fex_tb.sv"]
 
 CLOCKS = [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},

@@ -111,6 +111,7 @@ module fex_tb;
   localparam int    FEW_FRAMES      = 16;
   localparam int    QUIET_PEAK      = 11;
   localparam int    TURN_PEAK       = 12;
+  localparam int    SAFE_STRIPE     = 2;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -519,6 +520,7 @@ module fex_tb;
   int           mismatches     = 0;
   int           received [4]   = '{0, 0, 0, 0};
   int           since_reset [4] = '{0, 0, 0, 0};
+  int           described [4]  = '{0, 0, 0, 0};
   int           expect_pos [4] = '{0, 0, 0, 0};
   int           group_choice [GROUP_WORDS];
   bit           sweep_written [GROUP_WORDS];
@@ -584,6 +586,7 @@ module fex_tb;
 
     received[stripe]++;
     since_reset[stripe]++;
+    described[stripe]++;
     descriptors++;
     last_desc_cycle = cycle;
 
@@ -660,6 +663,166 @@ module fex_tb;
       waiting_last = desc_tlast;
     end
   end
+
+  // ==========================================================================
+  // Bank latency monitor
+  // ==========================================================================
+
+  // A row tile is a read of all sixteen integral banks at one row field, of
+  // sixteen consecutive words. The row tile of lattice row v + 2 of each
+  // sample row is read in the same slot of every frame, and rows 0 and 1 of
+  // the next keypoint in the other descriptor slot. The first row tile after
+  // a reset is a row 0 or 1, which marks that slot. Each sample row takes the
+  // oldest row tile of the other slot when pass 0 loads its Haar responses,
+  // and every response of the row is counted from the cycle the banks took
+  // that tile's address to the cycle its register loads, both counted. Every
+  // pass loads the lane registers, pass 1 the queue registers and passes 0
+  // and 2 the hold registers, so a hold load just after pass 1 is pass 2. The
+  // lane load after pass 2 moves samples 15 to 19 from the hold registers and
+  // is no Haar response.
+  localparam int TILE_QUEUE_LIMIT = 2;
+  localparam int SAMPLE_ROWS      = 20;
+
+  bit     monitor_on     [4] = '{default: 1'b0};
+  longint tile_cycles    [4][$];
+  int     prefetch_slot  [4] = '{default: -1};
+  int     sample_slot    [4] = '{default: -1};
+  longint sample_tile    [4] = '{default: -1};
+  int     last_pass      [4] = '{default: -1};
+  int     sample_rows    [4] = '{default: 0};
+  int     latency_peak   [4] = '{default: 0};
+
+  // Whether the sixteen banks took sixteen consecutive words of the row
+  function automatic bit consecutive_words(int partition, int row);
+    bit held [64];
+    int first;
+    held  = '{default: 1'b0};
+    first = -1;
+    for (int bank = 0; bank < 16; bank++)
+      held[16 * int'(fex_bench_probe::bank_address[partition][bank][1:0]) + (bank - row + 64) % 16] = 1'b1;
+    for (int word = 0; word < 64; word++) if (held[word] && !held[(word + 63) % 64]) first = word;
+    if (first < 0) return 1'b0;
+    for (int j = 0; j < 16; j++) if (!held[(first + j) % 64]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void monitor_clear(int partition);
+    tile_cycles[partition].delete();
+    prefetch_slot[partition] = -1;
+    sample_slot[partition]   = -1;
+    sample_tile[partition]   = -1;
+    last_pass[partition]     = -1;
+  endfunction
+
+  // Falling edge, with what the models saw on the rising edge before it
+  function automatic void monitor_edge(int partition);
+    bit full_row;
+    int row;
+    int slot;
+    bit hold;
+    bit queue;
+    bit lane;
+    int pass;
+    int latency;
+
+    // Row tile
+    full_row = fex_bench_probe::bank_reads[partition] == '1;
+    row      = int'(fex_bench_probe::bank_address[partition][0][7:2]);
+    slot     = int'(cycle % 4);
+    for (int bank = 1; bank < 16 && full_row; bank++)
+      if (int'(fex_bench_probe::bank_address[partition][bank][7:2]) != row) full_row = 1'b0;
+    if (full_row && !consecutive_words(partition, row)) begin
+      fail($sformatf("partition %0d read all banks at row %0d, not sixteen consecutive words", partition, row));
+    end else if (full_row && prefetch_slot[partition] < 0) begin
+      prefetch_slot[partition] = slot;
+    end else if (full_row && slot != prefetch_slot[partition]) begin
+      if (sample_slot[partition] < 0) sample_slot[partition] = slot;
+      if (slot != sample_slot[partition])
+        fail($sformatf("partition %0d read a row tile in slot %0d, sample rows use %0d and rows 0 and 1 use %0d",
+                       partition, slot, sample_slot[partition], prefetch_slot[partition]));
+      tile_cycles[partition].push_back(cycle);
+      if (tile_cycles[partition].size() > TILE_QUEUE_LIMIT)
+        fail($sformatf("partition %0d: %0d row tiles wait for their sample rows", partition, tile_cycles[partition].size()));
+    end
+
+    // Haar response loads
+    hold  = fex_bench_probe::gate_loads[partition][fex_bench_probe::GATE_HOLD];
+    queue = fex_bench_probe::gate_loads[partition][fex_bench_probe::GATE_QUEUE];
+    lane  = fex_bench_probe::gate_loads[partition][fex_bench_probe::GATE_LANE];
+    pass  = queue ? 1 : hold ? (last_pass[partition] == 1 ? 2 : 0) : -1;
+    if (hold && queue)
+      fail($sformatf("partition %0d loaded hold and queue registers in one cycle", partition));
+    else if (pass >= 0 && !lane)
+      fail($sformatf("partition %0d loaded the Haar responses of pass %0d without the lane registers", partition, pass));
+    else if (pass < 0 && lane && last_pass[partition] != 2)
+      fail($sformatf("partition %0d loaded the lane registers outside the passes of a sample row", partition));
+    last_pass[partition] = pass;
+
+    if (pass == 0) begin
+      if (tile_cycles[partition].size() == 0) begin
+        fail($sformatf("partition %0d formed a sample row with no row tile read for it", partition));
+        sample_tile[partition] = -1;
+      end else begin
+        sample_tile[partition] = tile_cycles[partition].pop_front();
+        sample_rows[partition]++;
+      end
+    end
+
+    if (pass >= 0 && sample_tile[partition] >= 0) begin
+      latency = int'(cycle - sample_tile[partition]) + 1;
+      if (latency > latency_peak[partition]) latency_peak[partition] = latency;
+      if (latency > BANK_LATENCY_MAX)
+        fail($sformatf("partition %0d: Haar responses of pass %0d took %0d cycles from the row tile address, above the limit of %0d",
+                       partition, pass, latency, BANK_LATENCY_MAX));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    for (int partition = 0; partition < 4; partition++) begin
+      if (!rst_n) monitor_clear(partition);
+      else if (monitor_on[partition] && (fex_bench_probe::bank_reads[partition] == '1 ||
+                                         fex_bench_probe::gate_loads[partition] != '0 || last_pass[partition] >= 0))
+        monitor_edge(partition);
+      fex_bench_probe::bank_reads[partition] = '0;
+      fex_bench_probe::gate_loads[partition] = '0;
+    end
+  end
+
+  // In a netlist the clock gates are library cells with no model to report,
+  // so the monitor leaves that partition out. In RTL the sixteen banks and
+  // three Haar gates must all report.
+  task automatic monitor_start();
+    int banks;
+    int gates;
+    for (int partition = 0; partition < 4; partition++) begin
+      banks = $countones(fex_bench_probe::bank_found[partition]);
+      gates = $countones(fex_bench_probe::gate_found[partition]);
+      if (fex_bench_probe::gate_count[partition] == 0) begin
+        $display("bank latency monitor: partition %0d left out, its clock gates are netlist cells", partition);
+      end else if (banks != 16 || gates != fex_bench_probe::HAAR_GATES) begin
+        fail($sformatf("bank latency monitor: partition %0d has %0d of 16 integral banks and %0d of 3 Haar gates reporting",
+                       partition, banks, gates));
+      end else begin
+        monitor_on[partition] = 1'b1;
+      end
+    end
+  endtask
+
+  // Every described keypoint formed its twenty sample rows, and no row tile
+  // is left without its sample row
+  task automatic monitor_finish();
+    for (int partition = 0; partition < 4; partition++) begin
+      if (!monitor_on[partition]) continue;
+      $display("bank latency monitor: partition %0d formed %0d sample rows, largest latency %0d cycles",
+               partition, sample_rows[partition], latency_peak[partition]);
+      if (sample_rows[partition] < SAMPLE_ROWS * described[partition])
+        fail($sformatf("bank latency monitor: partition %0d formed %0d sample rows for %0d descriptors",
+                       partition, sample_rows[partition], described[partition]));
+      if (tile_cycles[partition].size() != 0)
+        fail($sformatf("bank latency monitor: partition %0d has %0d row tiles with no sample row",
+                       partition, tile_cycles[partition].size()));
+    end
+  endtask
 
   // ==========================================================================
   // Ring driver and collector
@@ -1562,10 +1725,10 @@ module fex_tb;
     rate = 8.0 * real'(pixel_beats) / real'(last_beat_cycle - first_beat_cycle);
     density = 1000.0 * real'(descriptors) / (8.0 * real'(pixel_beats));
     cycles = 0;
-    latency = 0;
+    latency = -1;
     for (int j = 0; j < 4; j++) begin
       if (status[j + 1][REG_KPT_CYCLES] > cycles) cycles = status[j + 1][REG_KPT_CYCLES];
-      if (status[j + 1][REG_BANK_LATENCY] > latency) latency = status[j + 1][REG_BANK_LATENCY];
+      if (monitor_on[j] && latency_peak[j] > latency) latency = latency_peak[j];
     end
     for (int j = 0; j < 4; j++)
       if (status[j + 1][REG_STALL_CYCLES] != 0)
@@ -1577,7 +1740,8 @@ module fex_tb;
     $display("FIGURE keypoints_per_kpixel %0.3f", density);
     $display("FIGURE keypoint_cycles %0d", cycles);
     $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE bank_read_latency_cycles %0d", latency);
+    if (latency >= 0) $display("FIGURE bank_read_latency_cycles %0d", latency);
+    else $display("workload: no partition measured by the bank latency monitor, no latency figure");
 
     // Below the stall-free density the stream runs at full rate
     if (rate < 4.0) fail($sformatf("workload took %0.4f pixels per cycle, 4 expected", rate));
@@ -1677,6 +1841,37 @@ module fex_tb;
       fail($sformatf("partition %0d held %0d frames, none was expected", stripe, status[stripe + 1][REG_STALL_CYCLES]));
   endfunction
 
+  // Rows of a stripe whose size-21 keypoints are count keypoints, each
+  // spacing columns after the one before
+  function automatic int burst_rows(int stripe, int count, int spacing);
+    logic [63:0] header;
+    int          row;
+    int          found;
+    int          length;
+    int          last_x;
+    bit          spaced;
+    row    = -1;
+    found  = 0;
+    length = 0;
+    last_x = 0;
+    spaced = 1'b1;
+    for (int position = 0; position <= segment_length(segment, stripe); position++) begin
+      if (position < segment_length(segment, stripe)) header = expect_mem[expected_word(stripe, position)][63:0];
+      if (position == segment_length(segment, stripe) || int'(header[19:8]) != row) begin
+        if (length == count && spaced) found++;
+        if (position == segment_length(segment, stripe)) break;
+        row    = int'(header[19:8]);
+        length = 0;
+        spaced = 1'b1;
+      end
+      if (!header[22]) continue;
+      if (length > 0 && int'(header[7:0]) - last_x != spacing) spaced = 1'b0;
+      last_x = int'(header[7:0]);
+      length++;
+    end
+    return found;
+  endfunction
+
   function automatic void require_full_queue(int stripe);
     if (status[stripe + 1][REG_QUEUE_PEAK] != 16)
       fail($sformatf("QUEUE_PEAK of partition %0d reads %0d, a full queue was expected",
@@ -1700,6 +1895,7 @@ module fex_tb;
     endcase
 
     reset_both();
+    monitor_start();
     check_reset_status();
 
     if (test_name == "row_turns") begin
@@ -1712,6 +1908,7 @@ module fex_tb;
     wait_descriptors(50000);
     check_idle_status();
     check_status_settled();
+    monitor_finish();
 
     case (test_name)
       "workload":   report_workload();
@@ -1725,7 +1922,17 @@ module fex_tb;
         require_stall(2);
         require_stall(3);
       end
-      "burst21", "mixed21": check_forecast();
+      "mixed21": check_forecast();
+
+      // Stripe 2 carries three size-21 keypoints two columns apart and five
+      // 34 columns apart, the densest bursts that must not hold a frame
+      "burst21": begin
+        check_forecast();
+        if (burst_rows(SAFE_STRIPE, 3, 2) != 1 || burst_rows(SAFE_STRIPE, 5, 34) != 1)
+          fail($sformatf("stripe %0d of the case lacks a row of three size-21 keypoints 2 apart or of five 34 apart",
+                         SAFE_STRIPE));
+        require_no_stall(SAFE_STRIPE);
+      end
 
       // Partition 0 still holds 12 keypoints while columns 0 to 30 of row 41
       // pass. No column there can be reported, so the stream must not stop.

@@ -133,6 +133,13 @@ def staggered_lattice(height, period, shear, blobs, phases):
     return frame
 
 
+def column_disc(frame, cy, cx, radius, amplitude):
+    """add_disc on the odd columns alone, so that responses alternate from column to column."""
+    height, width = frame.shape
+    yy, xx = np.mgrid[0:height, 0:width]
+    frame[((yy - cy) ** 2 + (xx - cx) ** 2 <= radius * radius) & (xx % 2 == 1)] += amplitude
+
+
 def stripe_x(stripe, x):
     return model.STRIPE_STEP * stripe + x
 
@@ -292,13 +299,28 @@ def blob_row(frame, y, stripe, columns, radius=6, amplitude=100):
         add_disc(frame, y, stripe_x(stripe, x), radius, amplitude)
 
 
+SAFE_STRIPE       = 2
+SAFE_FIVE_ROW     = 33
+SAFE_FIVE_COLUMNS = range(41, 41 + 5 * 34, 34)
+SAFE_THREE_ROW    = 47
+SAFE_THREE_CENTRE = 100
+
+
 # Stripe 3 stalls on deadlines while its last rows are written. Those rows
 # are noise, so that a pixel beat changed in its input buffer during a stall
 # shows in the keypoint of row 48, whose lattice reaches them.
+#
+# Stripe 2 holds the densest size-21 bursts that must pass without a stalled
+# frame: three keypoints two columns apart, the least spacing, and five 34
+# columns apart. The five start at a column that is not a multiple of 4, so
+# the first has a spill word and starts a frame later, the worst case. At
+# most one other stripe describes during either burst, so the merge, which
+# takes a record every 32 cycles, keeps up with both.
 def case_burst21():
     case = Case("burst21")
     frame = flat(80)
-    blob_row(frame, 33, 2, range(40, 40 + 5 * 45, 45))
+    blob_row(frame, SAFE_FIVE_ROW, SAFE_STRIPE, SAFE_FIVE_COLUMNS)
+    column_disc(frame, SAFE_THREE_ROW, stripe_x(SAFE_STRIPE, SAFE_THREE_CENTRE), 6, 127)
     blob_row(frame, 37, 1, range(40, 40 + 6 * 36, 36))
     blob_row(frame, 41, 0, range(60, 60 + 6 * 11, 11))
     blob_row(frame, 45, 3, range(35, 35 + 6 * 12, 12))
@@ -307,6 +329,14 @@ def case_burst21():
     noise = np.random.default_rng(41).integers(0, 256, size=(14, model.STRIPE_WIDTH))
     frame[66:80, stripe_x(3, 0):stripe_x(3, model.STRIPE_WIDTH)] = noise
     case.image("burst", frame)
+
+    # Both bursts of stripe 2, and nothing else there
+    targets = {(SAFE_FIVE_ROW, x, 21) for x in SAFE_FIVE_COLUMNS}
+    targets |= {(SAFE_THREE_ROW, SAFE_THREE_CENTRE + dx, 21) for dx in (-2, 0, 2)}
+    pixels = model.cut_stripes(case.images["burst"])[SAFE_STRIPE]
+    found = {(point.y, point.x, point.size) for point in model.keypoints(model.integral(pixels), 80, 0x0100)}
+    assert found == targets, sorted(found ^ targets)
+
     case.group("burst", 0x0100)
     return case
 

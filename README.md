@@ -72,8 +72,8 @@ is an estimate.
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.042, no stalled frame | bench workload |
-| Bank address to Haar response | at most 6 cycles, every response | 6 (largest over every response) | bench, every run |
-| Cycles per keypoint | 400 / LANES | 80 at LANES = 5 | bench workload |
+| Bank address to Haar response | at most 6 cycles, every response (plan: 6) | 6, largest over every response, measured at the SRAM ports by the bench's monitor | run 049, every RTL run |
+| Cycles per keypoint | 400 / LANES (plan) | 80 at LANES = 5 | run 049, bench workload |
 | Descriptors against the model | equal | all equal in eleven runs | bench |
 | Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
 | Top cells | about 15,000 (estimate); size check at most 45,000 | 28,834 after synthesis | run 033 |
@@ -93,13 +93,13 @@ The items below are not sign-off items, and each is open.
 
 | Item | State |
 |---|---|
-| Bench runtime | 41 to 46 s in the partition's sign-off runs 041 to 047 against the sign-off command's 40 s note; the workload's length follows from the stall-free density claim, and the other runs' idle cycles are the stalls that they test |
 | CI time | 48 minutes against the 20-minute aim (section Building) |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
 | Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
 | Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen; in the case traced it was stable long before the capture, and no test covers the general case |
-| Review findings 1 to 3 | open, with their fixes, in the design review, section 3 |
+| Review finding 1 | the BANK_LATENCY register still counts from a stamp two cycles before the lattice store loads (RTL frozen); the bench's own monitor measures the bank path in RTL runs, and gate-level runs leave it out |
+| Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `eco.tcl` keeps its own copies of the procedures in `eco_common.tcl`, and `top_clock.tcl` its own leaf split, until the partition's next rebuild, since an edit to `eco.tcl` starts its stage again on the routed database |
 | ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses about 28 minutes to the retry |
 
