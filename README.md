@@ -85,7 +85,7 @@ is an estimate.
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
 | RTL coverage | 90% of lines and branches | partition 100% and 100% (run 032), top 99.8% and 99.2% (run 033) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 of 30 and 16 of 20; whole block 27 of 30 and 20 of 20 | signoff mutants (records 022, 047) |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 of 30 and 16 of 20; whole block 27 of 30 and 20 of 20 | run 049 (records 022, 047) |
 
 ## Known weaknesses
 
