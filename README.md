@@ -11,50 +11,26 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Partition after routing, its closing ECO round and the hold stage, run 044 (metal layers; the hold stage moved no wire)](runs/pnr/fex_stripe_route.png)
-
 ![Top after placement, run 046: four partitions (south), the descriptor and header SRAMs (north-east), the dealer's port registers above each partition's pixel pins](runs/pnr/fex_top_place.png)
 
 **Status: partition signed off, top not signed off.** The RTL is frozen
-(see below). The partition passes the sign-off command in full (run 044b).
-The top has been placed and globally routed on the routed partition's
-views (run 046) and its detailed route is the next step.
+(see below). The partition passes the sign-off command in full (run 044b),
+and a rebuild from synthesis on a new machine repeated that database stage
+by stage (run 048). The top has been placed and globally routed on the
+routed partition's views (run 046); its detailed route, ECO rounds, flat
+timing and sign-off are open.
 
-- Partition, run 044 (record 044), from run 041's closed database: a hold
-  stage (`6_4_hold`) with the fast corner alone loaded gave 8 cells a
-  slower threshold voltage, with no new placement or route, and took hold
-  at FF from -0.25 to +4.89 ps with setup unchanged at +3.5 ps. The
-  sign-off of its final database gives SIGNOFF PASS on all 28 checks
-  (run 044b); power 133.6 mW and IR 0.43% are estimates (typical-only
-  SRAM views). The shift simulation, the layout check and the 256x128
-  check pass on the same database. 33 endpoints keep less than the 6 ps
-  of hold that flat timing may take from them (down to 4.89 ps).
-- Top, run 046 (record 045): the dealer's port registers now stand in
-  regions beside each partition's pixel pins, with the relay between.
-  Setup +1.8 ps at placement, 459 hold buffers after the tree (2,219 in
-  run 043), and -1.4 ps setup with +8.0 ps hold at FF after repair at
-  global route, with no overflow. Its detailed route was started from
-  that database.
-- Top, runs 042 and 043 (record 042): global route stopped at -84.9 ps
-  with the dealer's port registers for stripe 3 held in the intake,
-  800 um from that partition's pins, and -276.0 ps before repair with
-  them free, which the regions of run 046 replaced.
-- Top, run 033 (record 032), the latest routed top: a detailed route
-  bounded to its first pass, with 17,429 router violations; sign-off
-  timing on the partition views -69.9 ps setup and -36.0 ps hold; static
-  drop 3.02% on the old grid (0.91% estimated on the denser grid, run
-  036); 571.4 mW for the whole block on the workload (estimate).
-- Gate-level runs pass from all-one and random flip-flop states under the
-  power-up rule on the partition's final netlist (run 044b) and on the
-  routed netlists of run 033.
-- Flat timing across both levels missed in run 033 (-263.5 ps setup at the
-  slow corner and -120.0 ps hold at the fast one); it has not been run
-  with the new clock structure.
-- Both levels' shift simulations pass through every chain of the routed
-  netlists of runs 032 and 033 (16,039 flops in the partition, 71,369 in
-  the whole block).
+| Item | State | Runs |
+|---|---|---|
+| Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044, 044b, 048 |
+| Top layout | global route with no overflow, setup -1.4 ps and hold +8.0 ps at FF after repair; detailed route cut off in its third pass (16,177, 2,994 and about 194 violations) | 046, 046b |
+| Top sign-off | last run on a route bounded to its first pass: -69.9 ps setup, -36.0 ps hold | 033 |
+| Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
+| Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 044b |
+| Bench, coverage, mutants | pass at both levels, bank latency measured at the SRAM ports | 049 |
 
-Open items are listed with their figures in `signoff/pending`.
+Open items are listed with their figures in `signoff/pending`, and the
+records under `runs/` give each run's detail.
 
 ## Targets and results
 
@@ -93,7 +69,7 @@ The items below are not sign-off items, and each is open.
 
 | Item | State |
 |---|---|
-| CI time | 48 minutes against the 20-minute aim (section Building) |
+| CI time | 33.5 minutes (2,010 s) in the last CI run against the 20-minute aim (section Building) |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
 | Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
@@ -101,7 +77,7 @@ The items below are not sign-off items, and each is open.
 | Review finding 1 | the BANK_LATENCY register still counts from a stamp two cycles before the lattice store loads (RTL frozen); the bench's own monitor measures the bank path in RTL runs, and gate-level runs leave it out |
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `eco.tcl` keeps its own copies of the procedures in `eco_common.tcl`, and `top_clock.tcl` its own leaf split, until the partition's next rebuild, since an edit to `eco.tcl` starts its stage again on the routed database |
-| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses about 28 minutes to the retry |
+| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048) |
 
 ## RTL freeze
 
