@@ -125,18 +125,25 @@ time the level without its wire parasitics (section 10).
    ==========  ============  ======  ======================  ===================  ===
    Level       Clock         Corner  Netlist and parasitics  View's latency file  Run
    ==========  ============  ======  ======================  ===================  ===
-   fex_stripe  ``clk``       SS      323.7 ps                218.9 ps             032
-   fex_stripe  ``clk``       FF      199.9 ps                128.0 ps             032
-   fex_stripe  ``ring_clk``  SS      94.0 ps                 72.3 ps              032
-   fex_stripe  ``ring_clk``  FF      61.0 ps                 43.4 ps              032
+   fex_stripe  ``clk``       SS      386.4 ps                386.4 ps             048
+   fex_stripe  ``clk``       TT      289.9 ps                289.9 ps             048
+   fex_stripe  ``clk``       FF      234.8 ps                234.8 ps             048
+   fex_stripe  ``ring_clk``  SS      121.2 ps                121.2 ps             048
+   fex_stripe  ``ring_clk``  FF      75.7 ps                 75.7 ps              048
    fex_top     ``clk``       SS      530.7 ps                362.1 ps             033
    fex_top     ``clk``       FF      340.4 ps                215.6 ps             033
    fex_top     ``ring_clk``  SS      388.1 ps                241.3 ps             033
    fex_top     ``ring_clk``  FF      256.8 ps                146.1 ps             033
    ==========  ============  ======  ======================  ===================  ===
 
-The partition's own sign-off puts its registers 359 ps after its clock pin
-at SS with a ``BUFx4_ASAP7_75t_R`` driving the pin (run 032).
+The partition's views of run 048 were written with the parasitics read
+back, and their latency files equal the netlist's arrival. The top's rows
+come from run 033's views, written before that change, and no routed top
+has been built since.
+
+The partition's sign-off of run 032 put its registers 359 ps after its
+clock pin at SS with a ``BUFx4_ASAP7_75t_R`` driving the pin, before the
+root buffer at each clock pin was added.
 
 3.2 Partition clock pins
 ------------------------
@@ -167,7 +174,14 @@ registers on port paths within 30 ps of the mean.
    ============  ======  =====================  =============================
 
 These figures rest on partition views written after the partition's tree
-with estimated wires. No routed top has yet been built on this tree.
+with estimated wires. On the routed partition's views (run 048) the top's
+tree stage of run 050 put the ``clk`` registers at 722.1 to 792.7 ps at SS
+and 452.2 to 502.1 ps at FF, the port capture registers within -47.2 to
++8.2 ps of the mean at SS and -29.2 to +3.1 ps at FF, and each register
+group's mean within -10.5 to +11.3 ps of the partitions' inside arrival
+at SS, apart from the pixel capture groups, which are placed 40 ps ahead
+on purpose. Clock pin slew was at most 59.8 ps at SS. These are estimates
+before routing.
 
 4. Reset and Power-Up
 =====================
@@ -364,37 +378,38 @@ stopping a slow view with the setup arcs of ``pix_valid`` 100 ps late.
 
 The table below gives, for each view, the largest difference of the
 view's port slack from the netlist's (view minus netlist) in setup and in
-hold, over the runs' views as the flow wrote them. Every view fails, and
-so does every latency file (section 3.1).
+hold. The partition's views are run 048's, written with the parasitics
+read back. The top's are run 033's, written without them, and no routed
+top has been built since.
 
-.. table:: Timing model check (runs 032 and 033)
+.. table:: Timing model check (runs 048 and 033)
 
-   ==========  ======  ==========  ==============================  ===========================  ======
-   Level       Corner  Ports       Without derates (setup / hold)  With derates (setup / hold)  Result
-   ==========  ======  ==========  ==============================  ===========================  ======
-   fex_stripe  SS      338 checks  +196.2 / -171.4 ps              +206.0 / -162.8 ps           fail
-   fex_stripe  TT      338 checks  +168.6 / -147.4 ps              +177.0 / -140.0 ps           fail
-   fex_stripe  FF      338 checks  +150.4 / -133.0 ps              +158.0 / -126.4 ps           fail
-   fex_top     SS      436 checks  +3232.5 / -321.1 ps             +3234.6 / -305.0 ps          fail
-   fex_top     TT      436 checks  +3163.0 / -283.8 ps             +3164.4 / -269.6 ps          fail
-   fex_top     FF      436 checks  +3125.7 / -261.1 ps             +3126.8 / -248.1 ps          fail
-   ==========  ======  ==========  ==============================  ===========================  ======
+   ==========  ======  ==========  ==============================  ===========================  ======  ===
+   Level       Corner  Ports       Without derates (setup / hold)  With derates (setup / hold)  Result  Run
+   ==========  ======  ==========  ==============================  ===========================  ======  ===
+   fex_stripe  SS      338 checks  -3.7 / +21.6 ps                 +25.3 / +30.8 ps             fail    048
+   fex_stripe  TT      338 checks  -2.5 / +15.0 ps                 +18.4 / +22.4 ps             fail    048
+   fex_stripe  FF      338 checks  -1.9 / +11.3 ps                 +14.9 / +17.7 ps             fail    048
+   fex_top     SS      436 checks  +3232.5 / -321.1 ps             +3234.6 / -305.0 ps          fail    033
+   fex_top     TT      436 checks  +3163.0 / -283.8 ps             +3164.4 / -269.6 ps          fail    033
+   fex_top     FF      436 checks  +3125.7 / -261.1 ps             +3126.8 / -248.1 ps          fail    033
+   ==========  ======  ==========  ==============================  ===========================  ======  ===
 
-The partition's largest differences are on ``scan_out[2]``. The top's
-largest setup difference is on ``ring_rst_n`` (+3232.5 ps, and +381.1 ps
-on ``rst_n``). Its netlist times each reset pin against the 1000 ps bound
-to its synchronizer, which the view cannot carry, so these two pins differ
-by construction. The top's largest hold difference is on
-``ring_out_data[2]``.
+The partition's views miss the 10 ps limit only in hold at its outputs,
+where the view reads more slack than the netlist: 54 ports at SS, 53 at TT
+and two at FF (``scan_out[1]`` and ``scan_out[2]``, +11.3 ps). The
+``kpt_*``, ``pix_credit`` and ``scan_out`` outputs carry one delay table
+for early and late paths, so the view's hold at them is optimistic by up
+to 21.6 ps at SS and 11.3 ps at FF, on outputs whose hold slack on the
+netlist is at least 76.9 ps. Setup reads within 3.7 ps, and the latency
+files equal the netlist's arrival. With the 5% derates, which the views
+do not carry, the view reads up to 30.8 ps more slack than the netlist.
 
-The cause is common to all views (section 10). On a copy of run 032 whose
-slow view was written with the parasitics read back, the latency file gave
-323.7 ps for ``clk`` against 323.4 ps on the netlist, and the view's port
-slacks came within -4.2 ps in setup and +21.9 ps in hold of the netlist's
-(hold at the ``kpt_*`` and ``scan_out`` outputs, 54 ports over 10 ps). With
-the 5% derates the view read up to +24.6 ps setup (``rst_n``) and +29.1 ps
-hold (``pix_data[53]``) more than the netlist. The check stopped the bad
-slow view on that copy too, with ``pix_valid`` 103.1 ps short in setup.
+The top's largest setup difference is on ``ring_rst_n`` (+3232.5 ps, and
++381.1 ps on ``rst_n``). Its netlist times each reset pin against the
+1000 ps bound to its synchronizer, which the view cannot carry, so these
+two pins differ by construction. Its hold differences come from run 033's
+views being timed without their wire parasitics.
 
 10. Open Items
 ==============
@@ -423,25 +438,25 @@ figures of those runs.
    ======================  =======================================================================  =====
 
 The view checks of section 9 add the items below, found on the views of
-runs 032 and 033. They are not yet on the sign-off's pending list.
+runs 033 and 048. They are not yet on the sign-off's pending list.
 
 .. table:: Open items of the views
 
    =============================  ===================================================  ========
    Item                           State                                                Run
    =============================  ===================================================  ========
-   views without wire parasitics  The view sessions of runs 032 and 033 extracted the  032, 033
+   views without wire parasitics  The view sessions of runs 032 and 033 extracted the  033
                                   parasitics into the database, where the timer does
-                                  not read them, so those Liberty views and latency
-                                  files are timed on pin loads. The view session now
-                                  writes the SPEF and reads it back; views written so
-                                  have not yet been checked here.
-   output hold                    With the parasitics read back, hold at the outputs   032 copy
-                                  reads up to 21.9 ps more slack in the view than on
-                                  the netlist at SS. The output arcs carry one delay
+                                  not read them. The view session now writes the SPEF
+                                  and reads it back: the partition's views of run 048
+                                  give latency files equal to the netlist's arrival.
+                                  The top's views have not been written so yet.
+   output hold                    Hold at the partition's outputs reads up to 21.6 ps  048
+                                  more slack in the view than on the netlist at SS
+                                  and 11.3 ps at FF. The output arcs carry one delay
                                   table for early and late paths.
-   no derates in the views        The views are characterized without the 5% derates   032 copy
-                                  and read up to 29.1 ps more slack than the netlist
+   no derates in the views        The views are characterized without the 5% derates   048
+                                  and read up to 30.8 ps more slack than the netlist
                                   with them at SS.
    functional mode only           Scan inputs and ``scan_en`` have no arcs, so the     032, 033
                                   top's shift timing on the partition views has no
