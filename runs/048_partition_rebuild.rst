@@ -60,3 +60,23 @@ machine, and the whole partition about 3 h 30 min. Global placement took
 gains nothing from more threads there. Both ECO rounds met the scan-enable
 pin without access (DRT-1231) of the earlier runs, each at the same point,
 and their retries cost about 7 minutes each.
+
+Sign-Off (Run 048b)
+===================
+
+``signoff run signoff/fex_stripe.toml -j 6 --record`` on the rebuilt final
+database, with the bench of run 049, took 38 minutes beside the top's
+stages and detailed route:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS fex_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 19 recorded figures equal those of run 044b in ``runs/signoff.csv``
+(power 133.6 mW and IR 0.43%, estimates on typical-only SRAM views). On the
+same database the shift simulation passed through all four chains (16,039
+scan flops), the layout check passed every partition item, and no netlist
+or DEF of the partition holds a 256x128 instance.

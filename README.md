@@ -16,17 +16,17 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 **Status: partition signed off, top not signed off.** The RTL is frozen
 (see below). The partition passes the sign-off command in full (run 044b),
 and a rebuild from synthesis on a new machine repeated that database stage
-by stage (run 048). The top has been placed and globally routed on the
+by stage and passes it again with the present bench (runs 048 and 048b). The top has been placed and globally routed on the
 routed partition's views (run 046); its detailed route, ECO rounds, flat
 timing and sign-off are open.
 
 | Item | State | Runs |
 |---|---|---|
-| Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044, 044b, 048 |
+| Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048, 048b |
 | Top layout | global route with no overflow, setup -1.4 ps and hold +8.0 ps at FF after repair; detailed route cut off in its third pass (16,177, 2,994 and about 194 violations) | 046, 046b |
 | Top sign-off | last run on a route bounded to its first pass: -69.9 ps setup, -36.0 ps hold | 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
-| Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 044b |
+| Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
 | Bench, coverage, mutants | pass at both levels, bank latency measured at the SRAM ports | 049 |
 
 Open items are listed with their figures in `signoff/pending`, and the
@@ -42,10 +42,10 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (run 044b); top -1.4 ps at global route on the routed partition views (run 046), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 044b, 046, 033 |
-| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (run 044b); top +8.0 ps at global route (run 046), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 044b, 046, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -1.4 ps at global route on the routed partition views (runs 046, 050), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 050, 033 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +8.0 ps at global route (runs 046, 050), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 050, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
-| Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist; top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes | runs 032, 033 |
+| Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes (run 033) | runs 048b, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.042, no stalled frame | bench workload |
 | Bank address to Haar response | at most 6 cycles, every response (plan: 6) | 6, largest over every response, measured at the SRAM ports by the bench's monitor | run 049, every RTL run |
@@ -53,11 +53,11 @@ is an estimate.
 | Descriptors against the model | equal | all equal in eleven runs | bench |
 | Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
 | Top cells | about 15,000 (estimate); size check at most 45,000 | 28,834 after synthesis | run 033 |
-| Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 032), 253.2 x 203.0 um | runs 031, 032 |
+| Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 048), 253.2 x 203.0 um | runs 031, 048 |
 | Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 044b); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 041, 033, 036 |
-| SLVT share | at most 28% of cells | partition 15.9% routed (fill and decap not counted); top 12.8% routed | runs 032, 033 |
+| SLVT share | at most 28% of cells | partition 16.0% routed (fill and decap not counted); top 12.8% routed | runs 048, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
 | RTL coverage | 90% of lines and branches | partition 100% and 100% (run 032), top 99.8% and 99.2% (run 033) | signoff coverage |
