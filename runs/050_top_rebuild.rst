@@ -1,0 +1,40 @@
+.. ============================================================================
+.. 050_top_rebuild.rst : top rebuilt on the rebuilt partition's views
+.. ============================================================================
+
+=============================
+Run 050: Top Rebuild
+=============================
+
+Run 050 built the top again from synthesis on the views of run 048, with
+``make THREADS=8`` and the committed flow, after the build folder was lost
+with the machine. Synthesis ran again once the partition's slow view
+existed, since the top's synthesis reads it.
+
+.. table:: Top stages against run 046
+
+   ==========  =========================================  ============  ============
+   Stage       Figure                                     Run 046       Run 050
+   ==========  =========================================  ============  ============
+   4_place     setup, ideal clocks                        +1.8 ps       +1.8 ps
+   5_1_tree    clk registers at SS                        722.1 to      722.1 to
+                                                          792.7 ps      792.7 ps
+   5_cts       hold buffers; setup after repair           459; +0.7 ps  459; +0.7 ps
+   6_1_global  overflow; setup SS; hold FF after repair   0; -1.4 ps;   0; -1.4 ps;
+                                                          +8.0 ps       +8.0 ps
+   ==========  =========================================  ============  ============
+
+The stages to global route took 23 minutes on this machine (3_pdn 337 s,
+4_1_global 258 s, 6_1_global 512 s). With no overflow and setup within
+2 ps, the unbounded detailed route started on 10 threads.
+
+.. table:: Detailed route by pass (run 050)
+
+   ====  ==========  ==========
+   Pass  Violations  Time
+   ====  ==========  ==========
+   0     16,168      25 min
+   ====  ==========  ==========
+
+Its first pass counted 16,168 violations at a peak of 18.7 GB, against
+16,177 read from run 046b's log.

@@ -69,7 +69,7 @@ The items below are not sign-off items, and each is open.
 
 | Item | State |
 |---|---|
-| CI time | 33.5 minutes (2,010 s) in the last CI run against the 20-minute aim (section Building) |
+| CI time | above the 20-minute aim: 33.5 minutes (2,010 s) in the last CI run, and the partition's lane alone takes about 23.5 minutes (section Building) |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
 | Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
@@ -123,14 +123,15 @@ count their thread count as an input, since runs repeat exactly only at
 one count: the databases recorded here were built with `THREADS=8` (10 for
 detailed routing and the ECO rounds, fixed in `flow/route.mk`).
 
-CI misses its 20-minute aim. A run on a clean clone with an empty build
-and `THREADS=8`, beside a partition route on 10 threads, took 48 minutes
-(2,870 s) and passed. Its longest lane is the partition: synthesis (478 s),
-the layout stages to global placement (1,832 s, of which timing-driven
-global placement of 78,701 cells on its fixed four threads takes about
-1,600 s), and the tree with the stitched chains and their shift simulation
-(551 s). The benches beside it took 2,707 s (partition, one job) and
-1,526 s (top, two jobs); at the 14 threads that CI gives they get more.
+CI misses its 20-minute aim. A run of `.ci/run` on a clean clone of commit
+056164d with an empty HOME and `THREADS=6`, beside the top's detailed route
+on 10 threads, passed in 2,424 s. Its partition lane took 1,410 s:
+synthesis (176 s), the layout stages to global placement (1,014 s, of which
+timing-driven global placement of 78,701 cells takes about 690 s, the same
+on four threads as on eight), and the tree with the stitched chains and
+their shift simulation (220 s). The top's bench, coverage and mutants took
+2,423 s on the one job that six threads leave them; at the 14 threads that
+CI gives they get six jobs.
 
 `make handoff STRIPE_RUN=N TOP_RUN=N` collects both levels' views into
 `build/handoff/` with a generated manifest (`scripts/write_handoff.py`),
