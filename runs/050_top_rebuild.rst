@@ -34,7 +34,15 @@ The stages to global route took 23 minutes on this machine (3_pdn 337 s,
    Pass  Violations  Time
    ====  ==========  ==========
    0     16,168      25 min
+   1     2,958       39 min
+   2     1,925       22 min
+   3     1,425 at    running
+         40%
    ====  ==========  ==========
 
-Its first pass counted 16,168 violations at a peak of 18.7 GB, against
-16,177 read from run 046b's log.
+The route falls by pass and is converging. Its first two passes counted
+16,168 and 2,958 violations against 16,177 and 2,994 read from run 046b's
+log, so the router does not repeat itself exactly at 10 threads, although
+every stage before it did. Memory peaked at 20.6 GB. The route was still
+running when these figures were recorded; the ECO rounds, the hold stage,
+the views and the top's sign-off follow on its database.
