@@ -36,13 +36,18 @@ The stages to global route took 23 minutes on this machine (3_pdn 337 s,
    0     16,168      25 min
    1     2,958       39 min
    2     1,925       22 min
-   3     1,425 at    running
-         40%
+   3     257         14 min
+   4-12  88 to 69    1.3 to 8 min each
+   13-27 67 to 115   oscillating
    ====  ==========  ==========
 
-The route falls by pass and is converging. Its first two passes counted
+The route fell to 67 violations by pass 13 and then stopped converging:
+the router's periodic rip-up passes raise the count to between 83 and 115,
+and the passes between bring it back to about 70. It was left to run to
+its last pass, so that its database is written for the ECO round, whose
+repair and route follow on it. Its first two passes counted
 16,168 and 2,958 violations against 16,177 and 2,994 read from run 046b's
 log, so the router does not repeat itself exactly at 10 threads, although
-every stage before it did. Memory peaked at 20.6 GB. The route was still
-running when these figures were recorded; the ECO rounds, the hold stage,
-the views and the top's sign-off follow on its database.
+every stage before it did. Memory peaked at 20.6 GB. The remaining markers
+have not been read by class yet; the ECO rounds, the hold stage, the views
+and the top's sign-off follow on its database.

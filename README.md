@@ -17,14 +17,14 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 (see below). The partition passes the sign-off command in full (run 044b),
 and a rebuild from synthesis on a new machine repeated that database stage
 by stage and passes it again with the present bench (runs 048 and 048b). The top has been placed and globally routed on the
-routed partition's views (runs 046 and 050), and its detailed route was
-converging when last recorded (run 050); its ECO rounds, flat timing and
-sign-off are open.
+routed partition's views (runs 046 and 050), and its detailed route fell to
+about 70 violations and stopped converging there (run 050); its ECO rounds,
+flat timing and sign-off are open.
 
 | Item | State | Runs |
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048, 048b |
-| Top layout | global route with no overflow, setup -1.4 ps and hold +8.0 ps at FF after repair; unbounded detailed route converging (16,168, 2,958 and 1,925 violations in its first three passes) | 046, 050 |
+| Top layout | global route with no overflow, setup -1.4 ps and hold +8.0 ps at FF after repair; unbounded detailed route fell from 16,168 to 67 violations by pass 13 and then stopped converging (67 to 115 through pass 27) | 046, 050 |
 | Top sign-off | last run on a route bounded to its first pass: -69.9 ps setup, -36.0 ps hold | 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
