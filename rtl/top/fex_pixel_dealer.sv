@@ -32,15 +32,17 @@ module fex_pixel_dealer (
   logic [63:0] pin_data;
   logic        pin_last;
   logic        pin_user;
+  logic [26:0] pin_config;
   logic        pin_valid;
   logic        space_ready;
 
   assign pix_ready = space_ready && intake_enable;
 
   always_ff @(posedge clk) begin
-    pin_data <= pix_tdata;
-    pin_last <= pix_tlast;
-    pin_user <= pix_tuser;
+    pin_data   <= pix_tdata;
+    pin_last   <= pix_tlast;
+    pin_user   <= pix_tuser;
+    pin_config <= config_vector;
   end
 
   always_ff @(posedge clk) begin
@@ -63,6 +65,23 @@ module fex_pixel_dealer (
     end else if (pin_valid && pin_user) begin
       seeking <= 1'b0;
     end
+  end
+
+  // Group configuration, held from the port transfer of its pix_tuser beat.
+  // One copy serves, since a group row of 128 beats keeps a second pix_tuser
+  // beat out of the pin flop and the intake while the first one waits there.
+  logic [26:0] taken_config;
+  logic        taken_clk;
+
+  fex_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (pin_valid && pin_user),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_config <= pin_config;
   end
 
   // ==========================================================================
@@ -149,7 +168,7 @@ module fex_pixel_dealer (
   logic [26:0] beat_config;
 
   assign beat_first  = head_user || first_pending[target];
-  assign beat_config = head_user ? config_vector : active_config;
+  assign beat_config = head_user ? taken_config : active_config;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,11 +182,10 @@ module fex_pixel_dealer (
     end
   end
 
-  // The tuser beat takes the captured vector as it stood before this cycle.
-  // No reset, since every beat dealt after a reset follows a tuser beat.
+  // No reset, since every beat dealt after a reset follows a tuser beat
   always_ff @(posedge clk) begin
     if (send && head_user) begin
-      active_config <= config_vector;
+      active_config <= taken_config;
     end
   end
 
