@@ -121,9 +121,15 @@ The top node (hop 0) holds the configuration and the descriptor count.
    0x03     DESC_COUNT      RO      0x0000    descriptors sent on ``desc``, modulo 2^16
    =======  ==============  ======  ========  ============================================
 
+DESC_COUNT is kept in the ``clk`` domain and copied like the partition
+counters.
+
 Each partition node (hops 1 to 4, in stripe order) holds the status of its
 stripe. Its counters are kept in the ``clk`` domain, cleared by a core
-reset, and copied to the ring domain continuously. A ring reset clears the
+reset, and copied to the ring domain continuously. A read returns the
+counter as it stood at most 12 ``ring_clk`` cycles before byte 0 of the
+request entered ``ring_in``. From the fall of ``rst_n`` until 12 ``ring_clk``
+cycles after it rises, the value read is undefined. A ring reset clears the
 copies until the next refresh.
 
 .. table:: Partition node registers
@@ -140,7 +146,8 @@ copies until the next refresh.
    0x04     STALL_CYCLES    RO      0x0000    frames in which the queue, a queued keypoint's
                                               deadline or the active keypoint's guard held a
                                               word step, modulo 2^16
-   0x05     QUEUE_PEAK      RO      0x0000    largest keypoint queue occupancy (0 to 16)
+   0x05     QUEUE_PEAK      RO      0x0000    largest keypoint queue occupancy (0 to 16),
+                                              how near 16 a full queue comes is free
    =======  ==============  ======  ========  ============================================
 
 4. Requests That Meet
@@ -176,7 +183,12 @@ outcome.
    Ring packets                        Never meet. Nodes rewrite packets in place.
    Configuration capture and group     A capture in the cycle of a ``pix_tuser`` beat takes
    start                               effect at the next group. The beat carries the captured
-                                       copy as it stood before that cycle.
+                                       copy as it stood before that cycle. A write to THRESH
+                                       or HEIGHT applies to every group whose ``pix_tuser``
+                                       beat is taken after the write's reply has left
+                                       ``ring_out``, and to no group whose ``pix_tuser`` beat
+                                       was taken before byte 0 of the write entered
+                                       ``ring_in``.
    Ring write and capture handshake    A write during a handshake is captured by the next
                                        handshake, which starts when the current one ends.
    ==================================  =========================================================

@@ -181,6 +181,8 @@ The beat count k restarts at 0 after each beat with ``pix_tlast`` and at each
 beat with ``pix_tuser``. ``pix_tuser`` marks the first beat of a group, and
 ``pix_tlast`` the last beat of each group row. A group is H rows, where H is
 the HEIGHT register. The source must send exactly 128 beats per group row.
+Every beat belongs to a group row. After any other beat the stripes stay out
+of step until a core reset.
 
 Stripe j of a frame starts at frame column 194 j, so neighbouring stripes
 overlap by 62 columns. A partition sees its stripe as an image of 256 columns
@@ -742,7 +744,7 @@ The ring runs on ``ring_clk``. Bytes pass, one per cycle with valid, from
 ``ring_in`` through the top node (hop 0) and the partitions in stripe order
 (hops 1 to 4) to ``ring_out``. Each node delays the stream by a fixed number
 of cycles and may rewrite a packet as it passes, so packets never meet or
-reorder. A packet is four bytes on consecutive valid cycles.
+reorder. A packet is four valid bytes, and idle cycles may fall between them.
 
 .. table:: Packet
 
@@ -881,7 +883,10 @@ The main figures of the design follow from the requirements as below.
    Partition keypoint time          400 / LANES       one sample per lane per cycle
    Top keypoint time                32 cycles         64 values at two per cycle
    Top keypoint rate                7.8 per 1000 px   1000 / 32 per 4000 pixels
-   Stall-free density               7 per 1000 px     per stripe, below 7.8 with margin
+   Stall-free density               7 per 1000 px     per stripe, below 7.8 with margin, counted
+                                                      over the pixels of a group's kept rows
+                                                      (31 to H-32), spread along them within
+                                                      the burst limits of section 8.3
    Bank address to Haar response    6 cycles          section 9.5
    Local size-21 burst              3 at 2 columns,   184 - (80 - d) k >= 0, section 8.3
                                     5 at 34 columns

@@ -77,10 +77,10 @@ The items below are not sign-off items, and each is open.
 |---|---|
 | CI time | 1,205 s in CI's run of commit f5750bc, at the 20-minute aim; the partition's lane alone takes about 23.5 minutes on six threads (section Building), so a loaded machine takes it over |
 | Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 30 min (run 048), the top's stages to its routed database about 2 h 30 min more (run 051), then the top's closing round (cut off after more than 1 h 30 min in run 051, now bounded to five routing passes) and both sign-offs; the build folder was lost with the machine before runs 048, 050 and 052, and no such run has reached its end; run 052 took 3 h 39 min for the partition and 35 min more to the top's global route |
-| Mutant survivor 91 (status copy loaded on every ring edge) | no test: the specification bounds neither the status copy's latency nor its value during a core reset |
+| Mutant survivor 91 (status copy loaded on every ring edge) | no test: the interface bounds a status read's age at 12 `ring_clk` cycles and leaves its value undefined from a core reset until 12 `ring_clk` cycles after it, and the mutant's copy takes the design's values 0 to 2 ring cycles earlier (record 047), which that rule allows, so no read at the ports tells the two apart |
 | Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
-| Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen; in the case traced it was stable long before the capture, and no test covers the general case |
+| Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen, so the copy need not be a value the counter held; this falls in the window from the fall of `rst_n` until 12 `ring_clk` cycles after its rise, in which the interface leaves a read undefined |
 | Review finding 1 | the BANK_LATENCY register still counts from a stamp two cycles before the lattice store loads (RTL frozen); the bench's own monitor measures the bank path in RTL runs, and gate-level runs leave it out |
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `eco.tcl` now sources `eco_common.tcl` (run 052) |
