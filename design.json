@@ -86,7 +86,8 @@
    "+test=row_turns",
    "+test=mixed21",
    "+test=edges",
-   "+test=group_turn"
+   "+test=group_turn",
+   "+test=config_hold"
   ]
  },
  "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ RUNS = [
     "+test=mixed21",
     "+test=edges",
     "+test=group_turn",
+    "+test=config_hold",
 ]
 
 BENCH_FILES = ["tb/fex_bench_probe.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/fex_tb.sv"]

@@ -30,6 +30,7 @@ module fex_tb;
   localparam int    DESC_WAIT       = 32'h400;
   localparam int    DRAIN           = 32'h800;
   localparam int    LATENCY_POLL    = 32'h1000;
+  localparam int    START_WRITE     = 32'h2000;
 
   localparam real   RING_PERIOD_NS  = 4.0;
   localparam real   RING_PHASE_NS   = 1.37;
@@ -112,6 +113,16 @@ module fex_tb;
   localparam int    QUIET_PEAK      = 11;
   localparam int    TURN_PEAK       = 12;
   localparam int    SAFE_STRIPE     = 2;
+
+  // The intake holds four beats, so a stop that begins before the fifth beat
+  // of a group is taken holds its pix_tuser beat. Behind partition 0's queue
+  // hold such a stop lasts well over HELD_STOP_CYCLES.
+  localparam int    INTAKE_BEATS     = 4;
+  localparam int    HELD_STOP_CYCLES = 100;
+
+  // The queue hold keeps two entries in reserve beyond the reports still
+  // owed, so it holds only at an occupancy of 14 or more
+  localparam int    HOLD_PEAK        = 14;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -838,6 +849,7 @@ module fex_tb;
   logic [31:0] ring_collect;
   int          ring_bytes = 0;
   bit          mark_next  = 1'b0;
+  bit          mark_first = 1'b0;
 
   always @(posedge ring_clk) begin
     logic [9:0] entry;
@@ -953,9 +965,11 @@ module fex_tb;
     foreach (sent[i]) begin
       bytes = packet(sent[i].op, sent[i].hop, sent[i].address, sent[i].data);
       for (int b = 0; b < 4; b++)
-        ring_tx.push_back({1'b0, mark_next && i == sent.size() - 1 && b == 3, bytes[8 * b +: 8]});
+        ring_tx.push_back({1'b0, (mark_next && i == sent.size() - 1 && b == 3) || (mark_first && i == 0 && b == 0),
+                           bytes[8 * b +: 8]});
     end
-    mark_next = 1'b0;
+    mark_next  = 1'b0;
+    mark_first = 1'b0;
 
     foreach (sent[i]) begin
       waited = 0;
@@ -1509,6 +1523,64 @@ module fex_tb;
       fail($sformatf("pixel stream took %0d cycles for %0d rows across the group turn", cycle - start, rows));
   endtask
 
+  // THRESH takes the group's spare value from the first ring cycle after its
+  // pix_tuser beat is taken. The group before leaves partition 0 on its queue
+  // hold, so the beat waits in the intake while pix_tready is low, and the
+  // first ring byte must reach ring_in after the transfer and within that
+  // stop for the write to meet the waiting beat.
+  int start_writes = 0;
+
+  task automatic write_at_start(int group);
+    longint taken;
+    longint run_first;
+    longint stop_first;
+    longint stop_last;
+    int     run;
+    int     longest;
+
+    wait_beat(group, 1);
+    taken      = tuser_cycle;
+    mark_cycle = -1;
+    mark_first = 1'b1;
+    ring_add(OP_WRITE, 0, REG_THRESH, 16'(group_spare(group)));
+
+    run        = 0;
+    longest    = 0;
+    run_first  = -1;
+    stop_first = -1;
+    stop_last  = -1;
+    fork
+      ring_flush();
+      while (active_group == group && active_pos <= INTAKE_BEATS && cycle - taken < 4 * ROW_CYCLES) begin
+        @(posedge clk);
+        if (valid_drive && pix_tready !== 1'b1) begin
+          if (run == 0) run_first = cycle;
+          run++;
+          if (run > longest) begin
+            longest    = run;
+            stop_first = run_first;
+            stop_last  = cycle;
+          end
+        end else begin
+          run = 0;
+        end
+      end
+    join
+    core_thresh = 16'(group_spare(group));
+    start_writes++;
+
+    $display("start write: group %0d pix_tuser taken at cycle %0d, pix_tready low for %0d cycles from cycle %0d, THRESH %04h first byte at cycle %0d",
+             group, taken, longest, stop_first, group_spare(group), mark_cycle);
+    if (longest < HELD_STOP_CYCLES)
+      fail($sformatf("pix_tready low for at most %0d cycles while the pix_tuser beat of group %0d was in the intake, a queue hold of over %0d was expected",
+                     longest, group, HELD_STOP_CYCLES));
+    else if (mark_cycle < 0)
+      fail($sformatf("first byte of the THRESH write at the start of group %0d never taken", group));
+    else if (mark_cycle <= taken || mark_cycle < stop_first || mark_cycle > stop_last)
+      fail($sformatf("first byte of the THRESH write taken at cycle %0d, outside the stop from cycle %0d to %0d after the pix_tuser beat of group %0d at cycle %0d",
+                     mark_cycle, stop_first, stop_last, group, taken));
+  endtask
+
   task automatic wait_stream_done();
     longint start;
     start = cycle;
@@ -1550,6 +1622,7 @@ module fex_tb;
 
       wait_row(group, 0);
       if (group + 1 < group_count && (flags & CORE_RESET) == 0) pending_group.push_back(group + 1);
+      if ((flags & START_WRITE) != 0) write_at_start(group);
 
       // Bank latency poll, before the event
       if ((flags & LATENCY_POLL) != 0) begin
@@ -1945,6 +2018,16 @@ module fex_tb;
       "row_turns": begin
         ring_exercise();
         ring_config_exercise();
+      end
+
+      // Partition 0 alone holds on its queue at the group turn
+      "config_hold": begin
+        if (start_writes == 0) fail("no THRESH write was sent at a held pix_tuser beat");
+        if (status[1][REG_QUEUE_PEAK] < HOLD_PEAK)
+          fail($sformatf("QUEUE_PEAK of partition 0 reads %0d, the queue hold needs %0d or more",
+                         status[1][REG_QUEUE_PEAK], HOLD_PEAK));
+        require_stall(0);
+        for (int j = 1; j < 4; j++) require_no_stall(j);
       end
       default: ;
     endcase

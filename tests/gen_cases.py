@@ -34,6 +34,7 @@ TURN_HOLD    = 0x200         # desc_tready low from the event row to row 3 of th
 DESC_WAIT    = 0x400         # desc_tready low from the event row, core reset once a descriptor waits
 DRAIN        = 0x800         # core reset once every descriptor of the segment is out
 LATENCY_POLL = 0x1000        # BANK_LATENCY of partition 0 read back to back from row 61, before the event
+START_WRITE  = 0x2000        # THRESH written to spare in the first ring cycle after the pix_tuser beat is taken
 
 BACKGROUND   = 128
 
@@ -510,8 +511,70 @@ def case_edges():
     return case
 
 
+HOLD_HEIGHT     = 100
+HOLD_BACKGROUND = 60
+HOLD_ROW        = HOLD_HEIGHT - 32
+HOLD_FIRST      = 35
+HOLD_COLUMNS    = range(HOLD_FIRST, model.KEPT_LAST_COL + 1, 9)
+HOLD_RADIUS     = 4
+HOLD_AMPLITUDE  = 120
+HOLD_OLD        = 300
+HOLD_NEW        = 1000
+RUNG_ROW        = 40
+RUNG_AMPLITUDES = (30, 50, 60, 70, 85, 100, 120, 140)
+RUNG_MARGIN     = 100
+
+
+# Group "turn" ends in a row of size-15 keypoints 9 columns apart in stripe 0,
+# reported while its last row is written. They fill the keypoint queue, and
+# the queue hold stops stripe 0 at the group turn, so the pix_tuser beat of
+# the next group waits in the intake after the port has taken it. THRESH is
+# written during that wait and applies from the group after. The rungs of
+# group "rungs" keep other keypoints under the old and the new THRESH.
+#
+# The first column of the row decides whether the hold falls before the
+# beat is dealt. Of columns 31 to 46 only 31, 33, 35, 38, 40, 42 and 44 keep
+# the beat in the intake, so the row starts at 35.
+def case_config_hold():
+    case = Case("config_hold")
+    turn = np.full((HOLD_HEIGHT, model.FRAME_WIDTH), HOLD_BACKGROUND, dtype=np.int64)
+    blob_row(turn, HOLD_ROW, 0, HOLD_COLUMNS, radius=HOLD_RADIUS, amplitude=HOLD_AMPLITUDE)
+    rungs = np.full((HOLD_HEIGHT, model.FRAME_WIDTH), HOLD_BACKGROUND, dtype=np.int64)
+    for stripe in range(model.STRIPES):
+        for x, amplitude in zip(LADDER_COLUMNS, RUNG_AMPLITUDES):
+            add_disc(rungs, RUNG_ROW, stripe_x(stripe, x), 4.5, amplitude)
+    case.image("turn", turn)
+    case.image("rungs", rungs)
+
+    # The turn row alone, whichever THRESH
+    for thresh in (HOLD_OLD, HOLD_NEW):
+        found = set()
+        for stripe, pixels in enumerate(model.cut_stripes(case.images["turn"])):
+            for point in model.keypoints(model.integral(pixels), HOLD_HEIGHT, thresh):
+                found.add((stripe, point.y, point.x, point.size))
+        targets = {(0, HOLD_ROW, x, 15) for x in HOLD_COLUMNS}
+        assert found == targets, (thresh, sorted(found ^ targets))
+
+    # Rungs clear of both thresholds, and fewer of them kept under the new one
+    kept = {}
+    for thresh in (HOLD_OLD, HOLD_NEW):
+        kept[thresh] = []
+        for pixels in model.cut_stripes(case.images["rungs"]):
+            found = model.keypoints(model.integral(pixels), HOLD_HEIGHT, 0)
+            assert [point.x for point in found] == list(LADDER_COLUMNS), found
+            assert all(abs(point.resp - limit) > RUNG_MARGIN for point in found for limit in (HOLD_OLD, HOLD_NEW))
+            kept[thresh].append(sum(1 for point in found if point.resp > thresh))
+    assert all(new < old for old, new in zip(kept[HOLD_OLD], kept[HOLD_NEW])), kept
+
+    case.group("turn", HOLD_OLD)
+    case.group("rungs", HOLD_OLD, START_WRITE, spare=HOLD_NEW)
+    case.group("rungs", HOLD_NEW)
+    return case
+
+
 CASES = [case_workload, case_core_reset, case_ring_reset, case_backpressure, case_queue_full,
-         case_burst21, case_config, case_row_turns, case_mixed21, case_edges, case_group_turn]
+         case_burst21, case_config, case_row_turns, case_mixed21, case_edges, case_group_turn,
+         case_config_hold]
 
 
 # ============================================================================

@@ -56,7 +56,7 @@ is an estimate.
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.042, no stalled frame | bench workload |
 | Bank address to Haar response | at most 6 cycles, every response (plan: 6) | 6, largest over every response, measured at the SRAM ports by the bench's monitor | run 049, every RTL run |
 | Cycles per keypoint | 400 / LANES (plan) | 80 at LANES = 5 | run 049, bench workload |
-| Descriptors against the model | equal | all equal in eleven runs | bench |
+| Descriptors against the model | equal | all equal in twelve runs | bench |
 | Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
 | Top cells | about 15,000 (estimate); size check at most 45,000 | 28,834 after synthesis | run 033 |
 | Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 048), 253.2 x 203.0 um | runs 031, 048 |
