@@ -25,7 +25,11 @@ without the ECO repair, and every figure below carries the run that
 produced it. The top has since been routed to zero router violations on
 the partition's run 048 views (run 051), but its closing ECO round was
 cut off with the machine before it wrote a database, so no newer top view
-exists. The top's figures will be replaced from its next final database.
+exists. The top's RTL has changed once since those runs, with no change at
+its ports: the pixel dealer takes a group's configuration at the port
+transfer of its ``pix_tuser`` beat (54 flops and a clock gate). Run 054
+laid the changed top out from synthesis to global route. The top's figures
+will be replaced from its next final database.
 
 2. Pins
 =======
@@ -433,8 +437,9 @@ figures of those runs.
                            since
    fex_top lvs             592 shorts, ``clk`` to ``clk_trunk_0_net`` and ``VDD`` to ``VSS``        033
                            among them; no top GDS since
-   fex_top slack           routed before the closing round: setup -21.2 ps at SS, hold -0.3 ps      051
-                           at FF; sign-off of run 033: setup -69.9 ps, hold -36.0 ps at FF
+   fex_top slack           global route of the changed RTL: setup +5.2 ps at SS, hold +10.0 ps at   054,
+                           FF; routed before the closing round: setup -21.2 ps at SS, hold -0.3     051
+                           ps at FF; sign-off of run 033: setup -69.9 ps, hold -36.0 ps at FF
    fex_top clocks          16 clock leaves over 60 ps at TT (worst 116.4 ps) routed, split by the   051,
                            cut-off closing round; port registers up to 73.7 ps after the mean       033
                            against 50 ps in run 033
@@ -442,8 +447,9 @@ figures of those runs.
                            668 ps, in run 033's sign-off                                            033
    flat timing             setup -263.5 ps at SS, hold -120.0 ps at FF across both levels; not      033
                            run on the present clock structure
-   hold at FF              partition met (+4.89 ps); top -0.3 ps routed before its closing          048b,
-                           round; flat -120.0 ps                                                    051, 033
+   hold at FF              partition met (+4.89 ps); top +10.0 ps at global route (run 054), -0.3   054,
+                           ps routed before its closing round (run 051); flat -120.0 ps             048b,
+                                                                                                    051, 033
    IR split                partition 0.43% within its share, top 3.02% over its share on the        048b,
                            old grid                                                                 033
    ======================  =======================================================================  =====

@@ -67,3 +67,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 052b,fex_stripe,sign-off,run 052's final database,77698,0.0035,0.0000,0.0049,0,0,13266,"SIGNOFF PASS fex_stripe: 28 passed in 37 min on 6 jobs beside the top stages; recorded figures equal runs 044b and 048b (signoff.csv unchanged); shift simulation through 4 chains, partition layout items and the 256x128 check pass (record 052)"
 052c,fex_top,global route,frozen RTL; run 052's partition views,28836,-0.0046,-0.0046,-0.0007,0,,,"after the tree 459 hold buffers and +0.7 ps setup; global route -4.6 ps setup and -0.7 ps FF hold after repair, as run 051; stages to global route 31 min; detailed route bounded after pass 13 stopped in its first pass after 28 min for run 053 (record 052)"
 053,fex_top,global route,frozen RTL; run 052's partition views; top global route by wire resistance (grt_resistance_aware),28836,0.0039,0.0000,0.0101,0,,,before repair -20.7 ps setup and +3.2 ps FF hold (run 052: -123.3 and -52.4); 102 cells added by the repair; fresh route of the stage's database: no clock leaf over 60 ps at TT (worst 43.3 ps); detailed route bounded after pass 13 started on 10 threads (record 053)
+054,fex_stripe,views (rebuild),"frozen RTL, partition unchanged",77698,0.0035,0.0000,0.0049,0,0,13266,"rebuilt from synthesis a fourth time on THREADS=8 (10 for routing and ECO); 3_pdn and 6_1_global byte-identical to run 052 (a70ee766, b57d9aad); detailed route 30502 4160 2508 85 3 3 0 in 70 min, ECO 93 cells and 452 markers, closing round one leaf split and 227 markers, hold stage 4.89 ps FF and 3.54 ps SS; 3 h 40 min in all (record 054)"
+054b,fex_stripe,sign-off,"run 054's final database, twelve-run bench",77698,0.0035,0.0000,0.0049,0,0,13266,"SIGNOFF PASS fex_stripe: 28 passed in 52 min on 6 jobs beside the top stages and the bench lanes; recorded figures equal runs 044b, 048b and 052b (signoff.csv unchanged); shift simulation through 4 chains (16,039 flops) and the 256x128 check on four files pass (record 054)"
+054c,fex_top,global route,pixel dealer takes the configuration at the port (commit 9c75c34); run 054's partition views,29061,0.0052,0.0000,0.0100,0,,,"synthesis 29,061 cells (run 033: 28,834); before repair -22.7 ps setup and +2.0 ps FF hold; 75 cells added by the repair; stages to global route 26 min; detailed route bounded after pass 13 started on 10 threads (record 054)"

@@ -14,26 +14,29 @@ AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 ![Top after placement, run 046: four partitions (south), the descriptor and header SRAMs (north-east), the dealer's port registers above each partition's pixel pins](runs/pnr/fex_top_place.png)
 
 **Status: partition signed off, top not signed off.** The RTL is frozen
-(see below). The partition passes the sign-off command in full (run 044b),
-and rebuilds from synthesis on new machines repeated that database stage by
-stage and passed it again with the present bench (runs 048b and 052b). The
-top was routed to zero router violations on the routed partition's views
-(run 051), but its closing ECO round was cut off with the machine. Run 053
-then reached global route with setup and hold met, by assigning the
-router's layers by wire resistance; its detailed route had not ended when
-this was written. No final top database, flat timing or top sign-off
-exists yet. `make signoff` from an empty build has not been run to its
+(see below), with one later change at the top: the pixel dealer takes a
+group's configuration at the port transfer of its `pix_tuser` beat (bench
+run `config_hold`). The partition passes the sign-off command in full (run
+044b), and rebuilds from synthesis on new machines repeated that database
+stage by stage and passed it again (runs 048b, 052b and 054b, the last
+with the present twelve-run bench). The top was routed to zero router
+violations on the routed partition's views (run 051), but its closing ECO
+round was cut off with the machine. Runs 053 and 054 (the changed RTL)
+reached global route with setup and hold met, by assigning the router's
+layers by wire resistance; run 054's detailed route had not ended when this
+was written. No final top database, flat timing or top sign-off exists
+yet, and none of the changed RTL. `make signoff` from an empty build has not been run to its
 end: on this machine it takes longer than one working session (section
 Known weaknesses).
 
 | Item | State | Runs |
 |---|---|---|
-| Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b |
-| Top layout | global route by wire resistance with no overflow, setup +3.9 ps and hold +10.1 ps at FF after repair, no clock leaf over 60 ps at TT (run 053, detailed route running); earlier, with the default layer assignment, detailed route to 0 router violations in 8 passes and a closing ECO round cut off in its third routing pass (run 051) | 051, 053 |
+| Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
+| Top layout | changed RTL: global route by wire resistance with no overflow, setup +5.2 ps and hold +10.0 ps at FF after repair (run 054, detailed route running); before the change, the same at +3.9 and +10.1 ps with no clock leaf over 60 ps at TT (run 053), and with the default layer assignment, detailed route to 0 router violations in 8 passes and a closing ECO round cut off in its third routing pass (run 051) | 051, 053, 054 |
 | Top sign-off | last run on a route bounded to its first pass: -69.9 ps setup, -36.0 ps hold; routed top of run 051 before its closing round: -21.2 ps setup, -0.3 ps hold at FF | 033, 051 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
-| Bench, coverage, mutants | pass at both levels, bank latency measured at the SRAM ports | 049 |
+| Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
 
 Open items are listed with their figures in `signoff/pending`, and the
 records under `runs/` give each run's detail.
@@ -58,7 +61,7 @@ is an estimate.
 | Cycles per keypoint | 400 / LANES (plan) | 80 at LANES = 5 | run 049, bench workload |
 | Descriptors against the model | equal | all equal in twelve runs | bench |
 | Partition cells | about 27,000 (estimate); size check at most 81,000 | 77,717 after synthesis | run 031 |
-| Top cells | about 15,000 (estimate); size check at most 45,000 | 28,834 after synthesis | run 033 |
+| Top cells | about 15,000 (estimate); size check at most 45,000 | 29,061 after synthesis | run 054 |
 | Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 048), 253.2 x 203.0 um | runs 031, 048 |
 | Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
@@ -76,8 +79,10 @@ The items below are not sign-off items, and each is open.
 | Item | State |
 |---|---|
 | CI time | 1,205 s in CI's run of commit f5750bc, at the 20-minute aim; the partition's lane alone takes about 23.5 minutes on six threads (section Building), so a loaded machine takes it over |
-| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 30 min (run 048), the top's stages to its routed database about 2 h 30 min more (run 051), then the top's closing round (cut off after more than 1 h 30 min in run 051, now bounded to five routing passes) and both sign-offs; the build folder was lost with the machine before runs 048, 050 and 052, and no such run has reached its end; run 052 took 3 h 39 min for the partition and 35 min more to the top's global route |
+| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 30 min (run 048), the top's stages to its routed database about 2 h 30 min more (run 051), then the top's closing round (cut off after more than 1 h 30 min in run 051, now bounded to five routing passes) and both sign-offs; the build folder was lost with the machine before runs 048, 050, 052 and 054, and no such run has reached its end; runs 052 and 054 took 3 h 39 and 3 h 40 min for the partition and 35 and 26 min more to the top's global route |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the interface bounds a status read's age at 12 `ring_clk` cycles and leaves its value undefined from a core reset until 12 `ring_clk` cycles after it, and the mutant's copy takes the design's values 0 to 2 ring cycles earlier (record 047), which that rule allows, so no read at the ports tells the two apart |
+| Bench runs | the bench holds twelve runs, the sign-off command's limit, so a further case must join an existing run; `config` starts its sweep at an offset set for the dealer before its change and closes in only after six of its seven groups; `config_hold` reaches its held `pix_tuser` beat only through the present stop timing and intake depth (first keypoint columns 31, 33, 35, 38, 40, 42 and 44 of 31 to 46), and reports a short stop as a failure if either changes |
+| Whole-block mutant survivors 0, 3 and 21 | by reading (record 022), not proved: 0 changes a bit that is always 0, 3 adds bank reads that no output uses, and 21 (stripe 1's credit taken on stripe 3's beats) is equivalent only while every beat belongs to a group row; the draw on the changed dealer is the same (run 054) |
 | Mutant survivors 4, 98, 101 and 105 | equivalent by reading the RTL and by probes on the eleven bench runs (record 047), not proved: the sign-off's equivalence runs on them end undecided at their time limit |
 | Mutant survivor 28 | caught by one poll after a reset in `core_reset`, a kill that rests on the present pipeline timing |
 | Status crossing at a core reset | when a core reset cuts a status request short, the held vector changes after the request has risen, so the copy need not be a value the counter held; this falls in the window from the fall of `rst_n` until 12 `ring_clk` cycles after its rise, in which the interface leaves a read undefined |
@@ -95,9 +100,12 @@ fixed from the measured areas below.
 | Level | Cells after synthesis | Standard-cell area | Macros | Outline |
 |---|---|---|---|---|
 | `fex_stripe` | 77,717 | 11,159 um2 after synthesis, 12,867 um2 placed with scan flops and taps (52.0% of the core with the SRAMs) | 19 x fakeram_256x64 | 253.2 x 203.0 um |
-| `fex_top` (own logic) | 28,834 | 6,149 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 1,048.9 x 302.4 um |
+| `fex_top` (own logic) | 29,061 | 6,088 um2 placed | 2 x fakeram7_256x256, 1 x fakeram_256x64, 4 x `fex_stripe` | 1,048.9 x 302.4 um |
 
-Figures from runs 031 (partition) and 033 (top). The partition's outline
+Figures from runs 031 (partition) and 054 (top). The top's pixel dealer
+changed after the freeze (commit 9c75c34), since the bench run
+`config_hold` failed: a group took the configuration that stood when its
+`pix_tuser` beat left the intake, not when the port took it. The partition's outline
 was fixed again after run 028, when its utilization came to count the SRAMs
 as the specification's derivation does, and the top's outline follows from
 it (run 033).
