@@ -141,6 +141,7 @@ Not run
 =======
 
 The top's detailed route started at once on 10 threads. Its first pass
-left 19,273 violations in 28 minutes (run 053: 21,066 in 27). Its closing round,
+left 19,273 violations in 28 minutes and its second 4,240 in 43 (run 053:
+21,066 and 4,359). Its closing round,
 hold stage, views, flat timing and the top's sign-off have not run, so no
 final top database exists on either RTL.
