@@ -70,3 +70,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 054,fex_stripe,views (rebuild),"frozen RTL, partition unchanged",77698,0.0035,0.0000,0.0049,0,0,13266,"rebuilt from synthesis a fourth time on THREADS=8 (10 for routing and ECO); 3_pdn and 6_1_global byte-identical to run 052 (a70ee766, b57d9aad); detailed route 30502 4160 2508 85 3 3 0 in 70 min, ECO 93 cells and 452 markers, closing round one leaf split and 227 markers, hold stage 4.89 ps FF and 3.54 ps SS; 3 h 40 min in all (record 054)"
 054b,fex_stripe,sign-off,"run 054's final database, twelve-run bench",77698,0.0035,0.0000,0.0049,0,0,13266,"SIGNOFF PASS fex_stripe: 28 passed in 52 min on 6 jobs beside the top stages and the bench lanes; recorded figures equal runs 044b, 048b and 052b (signoff.csv unchanged); shift simulation through 4 chains (16,039 flops) and the 256x128 check on four files pass (record 054)"
 054c,fex_top,global route,pixel dealer takes the configuration at the port (commit 9c75c34); run 054's partition views,29061,0.0052,0.0000,0.0100,0,,,"synthesis 29,061 cells (run 033: 28,834); before repair -22.7 ps setup and +2.0 ps FF hold; 75 cells added by the repair; stages to global route 26 min; detailed route bounded after pass 13 started on 10 threads (record 054)"
+055,fex_top,detailed route,pixel dealer takes the configuration at the port (commit 9c75c34); run 054's global-route database,29061,-0.0688,-0.7647,-0.0056,0,0,,"from run 054's 6_1_global on 10 threads: 19273 4240 2982 511 145 10 8 6 5 5 5 0 violations in passes 0 to 11 in 10339 s, no antenna violations, 22.4 GB peak, 552681 um of wire; figures routed and extracted before repair, passed on by the first ECO round (record 055)"
+055b,fex_top,"early layout check (sign-off --only layout,decks,timing)","run 055's routed database before its closing round, streamed without fill from a scratch copy of the configuration",29061,-0.0688,-0.7647,-0.0056,,,,"PARTIAL by rule: routing no failure (only the pending row with nothing under it); placement, macros, power, parasitics, corners, sdc 23 of 23, constrained and exceptions pass; grid 19362 supply pins of repair cells before the final stage's global_connect, so ir could not run; lvs n-wells without fill; electrical 26 slew pins at SS up to 443.8 ps; clocks port skew 57.5 ps at SS against 50 ps on the 67 pixel capture registers (record 055)"
+055c,fex_top,ECO closing round (routing at landing),run 055's routed database,,0.0040,0.0000,0.0054,,,,"no clock leaf over 60 ps at TT (worst 38.1 ps); repair_design 12 buffers on 8 nets; setup -68.8 to +4.0 ps with 17 cells resized; hold -5.6 to +5.35 ps with 14 buffers; 43 cells and 83 nets changed; ECO route pass 0 stopped once at DRT-1231 after 26 min, retried pass 0 2890 markers in 30 min; figures before the ECO route (record 055)"

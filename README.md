@@ -11,7 +11,7 @@ normalizes each descriptor to signed 8-bit values and sends it on a 128-bit
 AXI4-Stream. The block holds 79 single-port SRAMs, all of the 256x64 and
 256x256 shapes, after the memory release that withdrew the 256x128 shape.
 
-![Top after placement, run 046: four partitions (south), the descriptor and header SRAMs (north-east), the dealer's port registers above each partition's pixel pins](runs/pnr/fex_top_place.png)
+![Top after placement, run 054 (changed RTL): four partitions (south), the descriptor and header SRAMs (north-east), the dealer's port registers above each partition's pixel pins](runs/pnr/fex_top_place.png)
 
 **Status: partition signed off, top not signed off.** The RTL is frozen
 (see below), with one later change at the top: the pixel dealer takes a
@@ -19,21 +19,21 @@ group's configuration at the port transfer of its `pix_tuser` beat (bench
 run `config_hold`). The partition passes the sign-off command in full (run
 044b), and rebuilds from synthesis on new machines repeated that database
 stage by stage and passed it again (runs 048b, 052b and 054b, the last
-with the present twelve-run bench). The top was routed to zero router
-violations on the routed partition's views (run 051), but its closing ECO
-round was cut off with the machine. Runs 053 and 054 (the changed RTL)
-reached global route with setup and hold met, by assigning the router's
-layers by wire resistance; run 054's detailed route had not ended when this
-was written. No final top database, flat timing or top sign-off exists
-yet, and none of the changed RTL. `make signoff` from an empty build has not been run to its
-end: on this machine it takes longer than one working session (section
-Known weaknesses).
+with the present twelve-run bench). The top on the changed RTL was routed
+to zero router violations (run 055), and the sign-off's routing check found
+no open or short on that database; its closing ECO round was still routing
+when this was written. The same early check found the pixel capture
+registers 57.5 ps before the mean clock arrival at the slow corner, over
+the 50 ps that the sign-off allows, which this layout keeps (section Known
+weaknesses). No final top database, flat timing or top sign-off exists yet.
+`make signoff` from an empty build has not been run to its end: on this
+machine it takes longer than one working session.
 
 | Item | State | Runs |
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
-| Top layout | changed RTL: global route by wire resistance with no overflow, setup +5.2 ps and hold +10.0 ps at FF after repair (run 054, detailed route running); before the change, the same at +3.9 and +10.1 ps with no clock leaf over 60 ps at TT (run 053), and with the default layer assignment, detailed route to 0 router violations in 8 passes and a closing ECO round cut off in its third routing pass (run 051) | 051, 053, 054 |
-| Top sign-off | last run on a route bounded to its first pass: -69.9 ps setup, -36.0 ps hold; routed top of run 051 before its closing round: -21.2 ps setup, -0.3 ps hold at FF | 033, 051 |
+| Top layout | changed RTL: global route by wire resistance with no overflow (run 054), detailed route to 0 router violations in 12 passes, closing round's repair to +4.0 ps setup and +5.35 ps hold before its ECO route, which was routing at this writing (run 055); no final database | 054, 055 |
+| Top sign-off | routed top of run 055 before its closing round, judged with `--only layout,decks,timing`: routing no failure; setup -68.8 ps, hold -5.6 ps, port skew 57.5 ps, 26 slew pins; the last full run was on a route bounded to its first pass (run 033) | 055b, 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
@@ -51,8 +51,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -21.2 ps routed before its closing round on the routed partition views (run 051), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 051, 033 |
-| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top -0.3 ps routed before its closing round (run 051), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 051, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -68.8 ps routed on the changed RTL and +4.0 ps after the closing round's repair, before its ECO route (run 055), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 055, 033 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top -5.6 ps routed and +5.35 ps after the closing round's repair, before its ECO route (run 055), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 055, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes (run 033) | runs 048b, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -79,7 +79,7 @@ The items below are not sign-off items, and each is open.
 | Item | State |
 |---|---|
 | CI time | 1,205 s in CI's run of commit f5750bc, at the 20-minute aim; the partition's lane alone takes about 23.5 minutes on six threads (section Building), so a loaded machine takes it over |
-| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 30 min (run 048), the top's stages to its routed database about 2 h 30 min more (run 051), then the top's closing round (cut off after more than 1 h 30 min in run 051, now bounded to five routing passes) and both sign-offs; the build folder was lost with the machine before runs 048, 050, 052 and 054, and no such run has reached its end; runs 052 and 054 took 3 h 39 and 3 h 40 min for the partition and 35 and 26 min more to the top's global route |
+| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 40 min (runs 052, 054), the top's stages to global route 26 min more (run 054) and its detailed route 2 h 52 min (run 055), then the top's closing round (bounded to five ECO routing passes of about 30 minutes each) and both sign-offs; the build folder was lost with the machine before runs 048, 050, 052 and 054, and no such run has reached its end |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the interface bounds a status read's age at 12 `ring_clk` cycles and leaves its value undefined from a core reset until 12 `ring_clk` cycles after it, and the mutant's copy takes the design's values 0 to 2 ring cycles earlier (record 047), which that rule allows, so no read at the ports tells the two apart |
 | Bench runs | the bench holds twelve runs, the sign-off command's limit, so a further case must join an existing run; `config` starts its sweep at an offset set for the dealer before its change and closes in only after six of its seven groups; `config_hold` reaches its held `pix_tuser` beat only through the present stop timing and intake depth (first keypoint columns 31, 33, 35, 38, 40, 42 and 44 of 31 to 46), and reports a short stop as a failure if either changes |
 | Whole-block mutant survivors 0, 3 and 21 | by reading (record 022), not proved: 0 changes a bit that is always 0, 3 adds bank reads that no output uses, and 21 (stripe 1's credit taken on stripe 3's beats) is equivalent only while every beat belongs to a group row; the draw on the changed dealer is the same (run 054) |
@@ -89,7 +89,8 @@ The items below are not sign-off items, and each is open.
 | Review finding 1 | the BANK_LATENCY register still counts from a stamp two cycles before the lattice store loads (RTL frozen); the bench's own monitor measures the bank path in RTL runs, and gate-level runs leave it out |
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `eco.tcl` now sources `eco_common.tcl` (run 052) |
-| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048) |
+| Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and on run 055's routed top they stand 55.6 to 57.5 ps before the mean arrival at the slow corner, over the sign-off's 50 ps; slowing their delay chain (two RVT swaps, to 39.3 ps) took the shift mode's hold on the pixel inputs to -10.25 ps at FF, since the register from which the input budget counts changed with the swaps, so the fix needs more delay on those inputs or a smaller lead, and a new routing run (record 055) |
+| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so once, on a D pin in `u_normalizer`, after 26 minutes, and each of its ECO routing passes takes about 30 minutes |
 
 ## RTL freeze
 
