@@ -73,10 +73,11 @@ run, and its verdict is PARTIAL by the command's rule.
                                  worst 443.8 ps on the ring packet's repeaters
    clocks        open            port skew 57.5 ps at SS against 50 ps: 67 of
                                  347 port registers over
-   parasitics,   pass
-   corners, sdc,
-   constrained,
-   exceptions
+   parasitics    pass            3 of 3
+   corners       pass            11 of 11
+   sdc           pass            23 of 23
+   constrained   pass            19 of 19
+   exceptions    pass            3 of 3
    ============  ==============  =================================================
 
 The deck check had not ended when this record was written.
@@ -97,21 +98,49 @@ database then read, at the fast corner:
 
 .. code-block:: text
 
-   func  FF: pix_tdata[4] to u_dealer/pin_data[4]  hold +4.65 ps (before: +20.0)
-   shift FF: pix_tvalid to u_dealer/pin_valid      hold -10.25 ps
+   func  FF: pix_tdata[4] to u_dealer/pin_data[4]  hold +4.65 ps
+   shift FF: pix_tvalid to u_dealer/pin_valid      hold -10.25 ps, counted from 422.2 ps
    shift FF: pix_tdata[4] to u_dealer/pin_data[4]  hold -9.43 ps
 
-In the shift mode the budget of the pixel inputs counts from the register
-nearest the mean arrival, and with the swaps that register changed: the
-input delay's origin moved from 437.9 to 422.2 ps, 15.6 ps earlier. With
-the same swaps made after the constraints were read, so that the origin
-stayed the register chosen without them, the session read +5.40 ps on
-``pin_valid``. The swaps
-were therefore not taken into the flow, and the top's sign-off will read
-the 57.5 ps port skew on this layout. Both bounds can be held together
-only with more delay on the pixel inputs' data paths (hold buffers, which
-need routing), or with a smaller lead at the tree stage and the inputs'
-hold repaired before detailed routing; either needs a new routing run.
+The pixel inputs' budgets count from the register nearest the mean
+arrival, which the constraints pick when they are read. The flow's
+sessions read them before the parasitics, and their origin differs from
+the sign-off's:
+
+.. table:: Origin of the pixel inputs' budgets at FF, shift mode
+
+   ===================================================  ========  ==============
+   Session                                              Origin    pin_valid hold
+   ===================================================  ========  ==============
+   sign-off, routed database without the swaps          476.7 ps  (pin_data[4]:
+                                                                  +20.0 ps)
+   hold-stage trial's database, constraints read        422.2 ps  -10.25 ps
+   before the parasitics (the flow's order)
+   routed database, swaps made after the constraints    437.9 ps  +5.40 ps
+   were read
+   hold-stage trial's database, parasitics read first   444.0 ps  +11.49 ps
+   ===================================================  ========  ==============
+
+The sign-off's origin is the mean itself (the reference row of its timing
+tables), in both modes. The hold stage stops on a probe below zero, so the
+swaps were not taken into this run's flow, and the top's sign-off will
+read the 57.5 ps port skew on this layout. Counted from the sign-off's
+origin, which the swaps move by about 0.15 ps, the swaps would leave the
+pixel inputs about 15 ps less hold at FF than the +20.0 ps before them;
+no sign-off run has judged a swapped database.
+
+The tree stage (run 054) had put the group 43.1 ps ahead of the
+partitions' inside arrival and the port capture registers 46.6 ps before
+to 9.3 ps after the mean at SS, with estimated wires:
+
+.. code-block:: text
+
+   cts: clk_tap_0_leads_0, 67 registers, 8 stages of 23.6 ps, -43.1 ps from the partitions at SS (lead 40.0)
+   cts: clk at SS, 7112 registers at 769.9 ps on average (723.2 to 803.4)
+   cts: clk at SS, capture registers of the ports 343 from -46.6 to +9.3 ps
+
+Routing moved the group about 11 ps further ahead of the mean, so the
+tree stage's 3.4 ps inside the bound was too little.
 
 Closing Round
 =============
