@@ -121,13 +121,38 @@ the sign-off's:
    hold-stage trial's database, parasitics read first   444.0 ps  +11.49 ps
    ===================================================  ========  ==============
 
-The sign-off's origin is the mean itself (the reference row of its timing
-tables), in both modes. The hold stage stops on a probe below zero, so the
-swaps were not taken into this run's flow, and the top's sign-off will
-read the 57.5 ps port skew on this layout. Counted from the sign-off's
-origin, which the swaps move by about 0.15 ps, the swaps would leave the
-pixel inputs about 15 ps less hold at FF than the +20.0 ps before them;
-no sign-off run has judged a swapped database.
+The sign-off's origin is the register at the mean (the reference row of
+its timing tables), in both modes. Its timing group, run with ``--only``
+on a copy of the routed database with the two swaps, passed the clocks
+check and read 14.7 ps of hold on the pixel inputs at FF in both modes:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk pass 0.039256 ns (at most 0.05), u_dealer/pin_data[11]$_DFF_P_/CLK at 0.7207, mean 0.76; 0 of 347 port registers over
+   port_skew/func/FF/clk pass 0.029428 ns (at most 0.05), u_dealer/pin_data[27]$_DFF_P_/CLK at 0.4474, mean 0.4768; 0 of 347 port registers over
+   hold FF, func and shift: pix_tdata[4] to u_dealer/pin_data[4] +14.7 ps
+
+Fix
+---
+
+- ``timing_probe.tcl`` reads the parasitics before the constraints, so
+  that the hold stage's probes pick the budgets' origin on extracted
+  wires.
+- The top's hold stage first runs ``port_leads.tcl`` in a session of its
+  own at SS: for each lead group, the delay stages in front of its group
+  buffer take the next slower flavour, the stage nearest the group first,
+  until the group's earliest register stands within 50 ps less an 8 ps
+  margin of the mean; the stage then makes the same swaps in its own
+  database before its hold swaps. The partition sets no
+  ``PORT_LEADS_SCRIPT`` and skips the step.
+
+The partition's hold stage ran again with both edits, first in a scratch
+folder and then through make, and wrote a byte-identical database
+(sha256 64afd3b6...), so none of its later stages started again. The
+top's hold stage, run as a trial on the routed database before the
+closing round, made the two swaps and read +6.27 ps of shift-mode hold at
+FF, where the earlier probe order had read -10.25 ps; its other misses
+were those that the closing round repairs.
 
 The tree stage (run 054) had put the group 43.1 ps ahead of the
 partitions' inside arrival and the port capture registers 46.6 ps before

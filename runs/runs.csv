@@ -73,3 +73,5 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 055,fex_top,detailed route,pixel dealer takes the configuration at the port (commit 9c75c34); run 054's global-route database,29061,-0.0688,-0.7647,-0.0056,0,0,,"from run 054's 6_1_global on 10 threads: 19273 4240 2982 511 145 10 8 6 5 5 5 0 violations in passes 0 to 11 in 10339 s, no antenna violations, 22.4 GB peak, 552681 um of wire; figures routed and extracted before repair, passed on by the first ECO round (record 055)"
 055b,fex_top,"early layout check (sign-off --only layout,decks,timing)","run 055's routed database before its closing round, streamed without fill from a scratch copy of the configuration",29061,-0.0688,-0.7647,-0.0056,,,,"PARTIAL by rule: routing no failure (only the pending row with nothing under it); placement, macros, power, parasitics, corners, sdc 23 of 23, constrained and exceptions pass; grid 19362 supply pins of repair cells before the final stage's global_connect, so ir could not run; lvs n-wells without fill; electrical 26 slew pins at SS up to 443.8 ps; clocks port skew 57.5 ps at SS against 50 ps on the 67 pixel capture registers (record 055)"
 055c,fex_top,ECO closing round (routing at landing),run 055's routed database,,0.0040,0.0000,0.0054,,,,"no clock leaf over 60 ps at TT (worst 38.1 ps); repair_design 12 buffers on 8 nets; setup -68.8 to +4.0 ps with 17 cells resized; hold -5.6 to +5.35 ps with 14 buffers; 43 cells and 83 nets changed; ECO route pass 0 stopped once at DRT-1231 after 26 min, retried pass 0 2890 markers in 30 min; figures before the ECO route (record 055)"
+055d,fex_top,timing check (sign-off --only timing),run 055's routed database before its closing round with two delay-chain stages of the pixel capture group swapped from LVT to RVT,29061,-0.0688,-0.7647,-0.0056,,,,"PARTIAL by rule: clocks pass, port skew 39.3 ps at SS and 29.4 ps at FF (57.5 ps without the swaps); hold on the pixel inputs +14.7 ps at FF in both modes; the other slack and slew misses are those of run 055b (record 055)"
+055e,fex_stripe,hold stage (again),run 054's closed partition database; probes read the parasitics before the constraints,77698,0.0035,0.0000,0.0049,,,,"6_4_hold byte-identical to run 054 (64afd3b6...), 8 swaps, +4.89 ps FF hold and +3.54 ps SS setup; 247 s; later stages not started again (record 055)"

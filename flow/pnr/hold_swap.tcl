@@ -85,6 +85,42 @@ proc probe_worst {lines} {
 }
 
 # ----------------------------------------------------------------------------
+# Port capture groups
+# ----------------------------------------------------------------------------
+
+# A level that sets PORT_LEADS_SCRIPT (the top) first brings its port
+# capture groups into the window about the mean arrival at the slow corner,
+# in a session of its own, and takes its swaps here before the hold swaps.
+if {[info exists ::env(PORT_LEADS_SCRIPT)]} {
+  set leads_report $out_dir/6_4_hold_leads.txt
+  exec env {*}[probe_env] THREADS=2 CORNER=SS SDC=[lindex $mode_sdc 0] \
+    LEADS_DB=$out_dir/6_3_close.odb LEADS_SPEF=$out_dir/6_3_close.spef LEADS_REPORT=$leads_report \
+    openroad -no_init -no_splash -exit $::env(PORT_LEADS_SCRIPT) > $out_dir/6_4_hold_leads.log 2>@1
+  set stream [open $leads_report]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  foreach line $lines {
+    switch -- [lindex $line 0] {
+      group - result {
+        puts "hold: port leads [join [lrange $line 0 end] { }] (name, registers, earliest, latest, mean in ps at SS)"
+      }
+      swap {
+        lassign $line - name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+          error "hold: port leads swap $name from $from does not match the database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        puts "hold: port leads swap $name $from to $to"
+      }
+      default {
+        error "hold: unparsed line in $leads_report: $line"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells on the paths under the target
 # ----------------------------------------------------------------------------
 

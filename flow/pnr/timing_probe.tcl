@@ -14,11 +14,16 @@
 # An instance that is missing stops the session.
 source [file join [file dirname [info script]] setup_route.tcl]
 
+# The parasitics come before the constraints, whose port budgets count from
+# the register nearest the mean clock arrival when they are read. Read the
+# other way round, that register was picked on unextracted wires, and on
+# run 055's top the shift mode's hold on the pixel inputs at FF read
+# 21.7 ps lower than in this order (record 055).
 read_db $::env(PROBE_DB)
+read_spef $::env(PROBE_SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PROBE_SPEF)
 
 set block [ord::get_db_block]
 set report [open $::env(PROBE_REPORT) w]
