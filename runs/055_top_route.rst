@@ -181,7 +181,13 @@ The closing round started from the first round's database:
 - the ECO route's first pass stopped after 26 minutes on a pin without
   access (DRT-1231, ``u_normalizer/g_row[14].value[37]`` D pin, a net the
   repair had not touched), and the retry's first pass ended with 2,890
-  markers after 30 minutes, 1,471 of them M1 and M2 metal spacing.
+  markers after 30 minutes, 1,471 of them M1 and M2 metal spacing;
+- the retry's third pass stopped on another such pin
+  (``u_dealer/stripe_data[30]`` SI pin), after passes of 2,890 and 2,258
+  markers, and the third attempt, the last that ``eco_route`` allows,
+  started again from pass 0: 3,825, 3,192 and 3,161 markers after its first
+  three passes, about 30 minutes each, with M1 and M2 spacing at 2,245
+  after the first.
 
 The round is bounded to routing passes 0 to 4 (``close_route_end_iteration``)
 and was still routing when this record was written. Its database, the hold

@@ -90,7 +90,7 @@ The items below are not sign-off items, and each is open.
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `port_leads.tcl` repeats the clock-arrival loop of `top_clock.tcl` (six lines), since an edit to `top_clock.tcl` starts the top's tree stage again, and opens its session as `timing_probe.tcl` does (seven lines); `eco.tcl` now sources `eco_common.tcl` (run 052) |
 | Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and on run 055's routed top they stood 55.6 to 57.5 ps before the mean arrival at the slow corner, over the sign-off's 50 ps, since routing moved them 11 ps further than the tree stage's estimate; the top's hold stage now gives their delay chain slower cells (`port_leads.tcl`), which on a copy of that database met the bound at 39.3 ps and left 14.7 ps of hold on the pixel inputs in the sign-off's timing group; the tree stage itself still aims at 40 ps (record 055) |
-| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so once, on a D pin in `u_normalizer`, after 26 minutes, and each of its ECO routing passes takes about 30 minutes |
+| ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so twice, on a D pin in `u_normalizer` after 26 minutes and on an SI pin in `u_dealer` in the retry's third pass, so its third and last attempt routed from pass 0 again; each of its ECO routing passes takes about 30 minutes and leaves about 2,200 M1 and M2 spacing markers |
 
 ## RTL freeze
 
