@@ -5,6 +5,9 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
+# A stage that stops after writing its database (the hold stage checks its
+# result after write_stage) must not leave that database as done.
+.DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3

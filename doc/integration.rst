@@ -28,13 +28,14 @@ cut off with the machine before it wrote a database, so no newer top view
 exists. The top's RTL has changed once since those runs, with no change at
 its ports: the pixel dealer takes a group's configuration at the port
 transfer of its ``pix_tuser`` beat (54 flops and a clock gate). Runs 054
-and 055 laid the changed top out from synthesis to detailed route (zero
-router violations) and started its closing ECO round, which had not
-written a database when this was written. On that routed database the
-pixel capture registers stand 55.6 to 57.5 ps before the mean clock
-arrival at the slow corner, over the 50 ps that the top's sign-off allows
-(run 055). The top's figures will be replaced from its next final
-database.
+and 055 laid the changed top out from synthesis through detailed route
+(zero router violations), its closing ECO round and its hold stage, which
+stopped on one setup endpoint at -4.5 ps at the slow corner, so no final
+database or view of it exists. Routing placed the pixel capture registers
+57.5 ps before the mean clock arrival at the slow corner, over the 50 ps
+that the top's sign-off allows; the hold stage's delay-chain swaps bring
+them to 39.3 ps (run 055). The top's figures will be replaced from its
+next final database.
 
 2. Pins
 =======

@@ -189,7 +189,61 @@ The closing round started from the first round's database:
   three passes, about 30 minutes each, with M1 and M2 spacing at 2,245
   after the first.
 
-The round is bounded to routing passes 0 to 4 (``close_route_end_iteration``)
-and was still routing when this record was written. Its database, the hold
-stage, the final database, the views, flat timing, the shift simulation and
-the top's sign-off on the changed RTL have not run.
+The third attempt's last pass left 2,317 router markers, and the round
+found no antenna violation. Of the markers, 1,536 are metal spacing on
+clock nets (1,130 of them against the supply rails), which the tree's
+non-default rule of double spacing counts and the sign-off, which holds
+such nets to the LEF's spacing, did not count on the partition; 330 are
+shorts. The round ended at 08:04 after 3 h 20 min. Routed and extracted,
+it read:
+
+.. code-block:: text
+
+   closed SS: setup worst -4.5 TNS -4.5, hold worst 25.2 ps
+   closed FF: setup worst 144.6 TNS 0.0, hold worst 5.4 ps
+
+The ECO route cost 8.5 ps on ``u_normalizer/drain_index[0]`` to
+``read_row[10]``, which the repair had left at +4.0 ps.
+
+Hold Stage (Stopped)
+====================
+
+The top's hold stage made the two delay-chain swaps of the pixel capture
+group (702.6 to 721.1 ps for its earliest register, against a mean of
+760.1 ps at SS), found 14 endpoints under its 6 ps target at FF, none with
+a cell it could slow, and wrote its database. Its result probes then read
+setup -4.53 ps at SS in the functional mode, the closing round's miss, and
+the stage stopped as its rule gives:
+
+.. code-block:: text
+
+   hold: result func FF: hold worst 2.04 ps
+   hold: result func_SS: setup worst -4.53, hold worst 25.18 ps
+   hold: result shift_SS: setup worst 780.64, hold worst 25.18 ps
+   hold: result shift_FF: setup worst 879.39, hold worst 6.34 ps
+   Error: hold_swap.tcl, 284 hold: slack below zero after the swaps: func_SS
+
+Make took the database that the stage had written before it stopped as
+done, since the Makefile did not delete the target of a failed recipe. The
+database was renamed ``6_4_hold_stopped.odb`` in the build folder, so that
+the next run takes the stage again, and the Makefile now declares
+``.DELETE_ON_ERROR``.
+
+The sign-off's timing and routing groups judged that database with
+``--only``, from a scratch copy of the configuration (run 055h):
+
+.. code-block:: text
+
+   slack: setup/func/SS -0.004532 ns, u_normalizer/drain_index[0] to read_row[10]; 1 of 15651 endpoints miss
+   setup and hold worst: func SS -4.5 / +25.2 ps, TT +104.0 / +13.9 ps, FF +151.4 / +5.4 ps (shift mode alike)
+   clocks: pass; electrical: pass; parasitics, corners, sdc, constrained, exceptions: pass
+
+The routing group had not ended when this record was written.
+
+Not Run
+=======
+
+No final top database (fill, ``global_connect`` and stream), views, flat
+timing, shift simulation or full sign-off exists on the changed RTL. The
+next step is one more repair round on the routed database for the one
+setup endpoint, then the hold stage, the final stage and the sign-off.

@@ -20,20 +20,20 @@ run `config_hold`). The partition passes the sign-off command in full (run
 044b), and rebuilds from synthesis on new machines repeated that database
 stage by stage and passed it again (runs 048b, 052b and 054b, the last
 with the present twelve-run bench). The top on the changed RTL was routed
-to zero router violations (run 055), and the sign-off's routing check found
-no open or short on that database; its closing ECO round was still routing
-when this was written. The same early check found the pixel capture
-registers 57.5 ps before the mean clock arrival at the slow corner, over
-the 50 ps that the sign-off allows, which this layout keeps (section Known
-weaknesses). No final top database, flat timing or top sign-off exists yet.
+to zero router violations and through its closing ECO round (run 055). In
+the sign-off's timing group, run with `--only` on the hold stage's
+database, one endpoint misses setup by 4.5 ps at the slow corner, which
+the ECO route cost; hold, clocks (the pixel capture registers now within
+the port-skew bound) and slew pass. The hold stage stops on that miss, so
+no final top database, flat timing or top sign-off exists yet.
 `make signoff` from an empty build has not been run to its end: on this
 machine it takes longer than one working session.
 
 | Item | State | Runs |
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
-| Top layout | changed RTL: global route by wire resistance with no overflow (run 054), detailed route to 0 router violations in 12 passes, closing round's repair to +4.0 ps setup and +5.35 ps hold before its ECO route, which was routing at this writing (run 055); no final database | 054, 055 |
-| Top sign-off | routed top of run 055 before its closing round, judged with `--only layout,decks,timing`: routing no failure; setup -68.8 ps, hold -5.6 ps, port skew 57.5 ps, 26 slew pins; the last full run was on a route bounded to its first pass (run 033) | 055b, 033 |
+| Top layout | changed RTL: detailed route to 0 router violations in 12 passes; closing round to +4.0 ps setup and +5.35 ps hold before its ECO route, which ended at its bound with 2,317 router markers (1,536 of them spacing on clock nets) and -4.5 ps setup; hold stage stopped on that miss (run 055); no final database | 054, 055 |
+| Top sign-off | `--only` runs on run 055: the routed database before its closing round passed routing and, on the windows drawn, the deck; the hold stage's database reads one setup endpoint at -4.5 ps, hold +5.4 ps at FF, clocks and slew met; the last full run was on a route bounded to its first pass (run 033) | 055b, 055h, 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
@@ -51,8 +51,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -68.8 ps routed on the changed RTL and +4.0 ps after the closing round's repair, before its ECO route (run 055), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 055, 033 |
-| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top -5.6 ps routed and +5.35 ps after the closing round's repair, before its ECO route (run 055), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 055, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -4.5 ps (one endpoint) after its closing round in the sign-off's timing group, run with `--only` (run 055h), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 055h, 033 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +5.4 ps after its closing round and hold stage in the sign-off's timing group, run with `--only` (run 055h), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 055h, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes (run 033) | runs 048b, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -89,7 +89,7 @@ The items below are not sign-off items, and each is open.
 | Review finding 1 | the BANK_LATENCY register still counts from a stamp two cycles before the lattice store loads (RTL frozen); the bench's own monitor measures the bank path in RTL runs, and gate-level runs leave it out |
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `port_leads.tcl` repeats the clock-arrival loop of `top_clock.tcl` (six lines), since an edit to `top_clock.tcl` starts the top's tree stage again, and opens its session as `timing_probe.tcl` does (seven lines); `eco.tcl` now sources `eco_common.tcl` (run 052) |
-| Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and on run 055's routed top they stood 55.6 to 57.5 ps before the mean arrival at the slow corner, over the sign-off's 50 ps, since routing moved them 11 ps further than the tree stage's estimate; the top's hold stage now gives their delay chain slower cells (`port_leads.tcl`), which on a copy of that database met the bound at 39.3 ps and left 14.7 ps of hold on the pixel inputs in the sign-off's timing group; the tree stage itself still aims at 40 ps (record 055) |
+| Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and routing took them 57.5 ps before the mean arrival at the slow corner (run 055), over the sign-off's 50 ps; the top's hold stage now gives their delay chain slower cells (`port_leads.tcl`), which met the bound in the sign-off's timing group; the tree stage itself still aims at 40 ps, so every new top run depends on that late step (record 055) |
 | ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so twice, on a D pin in `u_normalizer` after 26 minutes and on an SI pin in `u_dealer` in the retry's third pass, so its third and last attempt routed from pass 0 again; each of its ECO routing passes takes about 30 minutes and leaves about 2,200 M1 and M2 spacing markers |
 
 ## RTL freeze
