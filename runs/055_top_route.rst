@@ -238,7 +238,13 @@ The sign-off's timing and routing groups judged that database with
    setup and hold worst: func SS -4.5 / +25.2 ps, TT +104.0 / +13.9 ps, FF +151.4 / +5.4 ps (shift mode alike)
    clocks: pass; electrical: pass; parasitics, corners, sdc, constrained, exceptions: pass
 
-The routing group had not ended when this record was written.
+The routing group (1,760 s on 12 jobs) found 63 markers, 11 of them
+shorts, all within about 7 um of (829, 257) um in ``u_normalizer``,
+between its row clock nets and nearby signal nets: cut spacing on V3, V4
+and V6, end-of-line keep-out on M2 to M5, spacing on M3 and M4 and shorts
+on M2 to M6. The other router markers of the round, spread over the die,
+are not among them. That spot needs its nets routed again before the
+final stage.
 
 Not Run
 =======

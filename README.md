@@ -24,7 +24,8 @@ to zero router violations and through its closing ECO round (run 055). In
 the sign-off's timing group, run with `--only` on the hold stage's
 database, one endpoint misses setup by 4.5 ps at the slow corner, which
 the ECO route cost; hold, clocks (the pixel capture registers now within
-the port-skew bound) and slew pass. The hold stage stops on that miss, so
+the port-skew bound) and slew pass, and its routing check finds 63
+markers, 11 of them shorts, in one spot of the normalizer. The hold stage stops on that miss, so
 no final top database, flat timing or top sign-off exists yet.
 `make signoff` from an empty build has not been run to its end: on this
 machine it takes longer than one working session.
@@ -33,7 +34,7 @@ machine it takes longer than one working session.
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
 | Top layout | changed RTL: detailed route to 0 router violations in 12 passes; closing round to +4.0 ps setup and +5.35 ps hold before its ECO route, which ended at its bound with 2,317 router markers (1,536 of them spacing on clock nets) and -4.5 ps setup; hold stage stopped on that miss (run 055); no final database | 054, 055 |
-| Top sign-off | `--only` runs on run 055: the routed database before its closing round passed routing and, on the windows drawn, the deck; the hold stage's database reads one setup endpoint at -4.5 ps, hold +5.4 ps at FF, clocks and slew met; the last full run was on a route bounded to its first pass (run 033) | 055b, 055h, 033 |
+| Top sign-off | `--only` runs on run 055: the routed database before its closing round passed routing and, on the windows drawn, the deck; the hold stage's database reads one setup endpoint at -4.5 ps, hold +5.4 ps at FF, clocks and slew met, and 63 routing markers (11 shorts) in one spot of `u_normalizer`; the last full run was on a route bounded to its first pass (run 033) | 055b, 055h, 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
