@@ -75,6 +75,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 055c,fex_top,ECO closing round (routing at landing),run 055's routed database,,0.0040,0.0000,0.0054,,,,"no clock leaf over 60 ps at TT (worst 38.1 ps); repair_design 12 buffers on 8 nets; setup -68.8 to +4.0 ps with 17 cells resized; hold -5.6 to +5.35 ps with 14 buffers; 43 cells and 83 nets changed; ECO route pass 0 stopped once at DRT-1231 after 26 min, retried pass 0 2890 markers in 30 min; figures before the ECO route (record 055)"
 055d,fex_top,timing check (sign-off --only timing),run 055's routed database before its closing round with two delay-chain stages of the pixel capture group swapped from LVT to RVT,29061,-0.0688,-0.7647,-0.0056,,,,"PARTIAL by rule: clocks pass, port skew 39.3 ps at SS and 29.4 ps at FF (57.5 ps without the swaps); hold on the pixel inputs +14.7 ps at FF in both modes; the other slack and slew misses are those of run 055b (record 055)"
 055e,fex_stripe,hold stage (again),run 054's closed partition database; probes read the parasitics before the constraints,77698,0.0035,0.0000,0.0049,,,,"6_4_hold byte-identical to run 054 (64afd3b6...), 8 swaps, +4.89 ps FF hold and +3.54 ps SS setup; 247 s; later stages not started again (record 055)"
-055f,fex_top,ECO closing round,run 055's routed database,,-0.0045,-0.0045,0.0054,,63,,"repair as in 055c; ECO route stopped twice on pins without access (DRT-1231), the third attempt bounded at pass 4: 3825 3192 3161 ... 2317 router markers (1536 spacing on clock nets, 330 shorts), no antenna violations; 3 h 20 min; routed and extracted -4.5 ps setup at SS on u_normalizer read_row[10] (record 055)"
+055f,fex_top,ECO closing round,run 055's routed database,,-0.0045,-0.0045,0.0054,,2317,,"repair as in 055c; ECO route stopped twice on pins without access (DRT-1231), the third attempt bounded at pass 4: 3825 3192 3161 ... 2317 router markers (1536 spacing on clock nets, 330 shorts), no antenna violations; 3 h 20 min; routed and extracted -4.5 ps setup at SS on u_normalizer read_row[10] (record 055)"
 055g,fex_top,hold stage (stopped),run 055's closed database,,-0.0045,-0.0045,0.0020,,,,two RVT swaps on the pixel capture group's delay chain (earliest register 702.6 to 721.1 ps against a mean of 760.1 ps at SS); 14 endpoints under the 6 ps target without a slower cell; stopped on func SS setup -4.53 ps; database kept as 6_4_hold_stopped.odb (record 055)
-055h,fex_top,"timing and routing check (sign-off --only timing,routing)",run 055's hold-stage database,,-0.0045,-0.0045,0.0054,,,,"PARTIAL by rule: one setup endpoint -4.5 ps at SS; hold +5.4 ps FF, +13.9 TT, +25.2 SS; clocks and electrical pass with nothing left under their pending rows; routing 63 markers with 11 shorts, all within about 7 um of (829, 257) um in u_normalizer's row clocks (record 055)"
+055h,fex_top,"timing and routing check (sign-off --only timing,routing)",run 055's hold-stage database,,-0.0045,-0.0045,0.0054,,63,,"PARTIAL by rule: one setup endpoint -4.5 ps at SS; hold +5.4 ps FF, +13.9 TT, +25.2 SS; clocks and electrical pass with nothing left under their pending rows; routing 63 markers with 11 shorts, all within about 7 um of (829, 257) um in u_normalizer's row clocks (record 055)"
