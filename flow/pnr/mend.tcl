@@ -144,10 +144,11 @@ if {[llength $names]} {
   close $stream
   puts "mend: [llength $names] nets to route again"
   set scratch_log $out_dir/6_3_mend_route.log
+  write_def $out_dir/6_3_mend_source.def
   set start [clock seconds]
   exec env FLOW_HOME=$::env(FLOW_HOME) LEVEL=$level OUT_DIR=$out_dir \
     STRIPE_LEF=$::env(STRIPE_LEF) STRIPE_LIB_SS=$::env(STRIPE_LIB_SS) STRIPE_LIB_FF=$::env(STRIPE_LIB_FF) \
-    THREADS=$::env(THREADS) CORNER=SS MEND_DB=$out_dir/6_3_close.odb MEND_REACH=$mend_reach \
+    THREADS=$::env(THREADS) CORNER=SS MEND_DEF=$out_dir/6_3_mend_source.def MEND_REACH=$mend_reach \
     MEND_NETS=$net_file MEND_DIR=$out_dir \
     openroad -no_init -no_splash -exit [file join $flow_dir mend_route.tcl] > $scratch_log 2>@1
   puts "mend: scratch route [expr {[clock seconds] - $start}] s, log $scratch_log"

@@ -2,8 +2,10 @@
 # mend_route.tcl : route a few nets again around the wires that stand
 # ============================================================================
 
-# A scratch session of the mending stage (mend.tcl), on a copy of the routed
-# database. The nets listed in MEND_NETS lose their wires and are routed
+# A scratch session of the mending stage (mend.tcl), on the routed database
+# as the stage writes it in DEF (MEND_DEF): started from the database
+# itself, this session's router stopped with a double free once it had
+# routed (run 056). The nets listed in MEND_NETS lose their wires and are routed
 # again, alone. The box around their pins, MEND_REACH um wider on each
 # side, bounds the session: every other net keeps the shapes of its wires
 # that lie inside, as the fixed shapes of a special net, and loses its
@@ -14,7 +16,7 @@
 
 source [file join [file dirname [info script]] setup_route.tcl]
 
-read_db $::env(MEND_DB)
+read_def $::env(MEND_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(MEND_REACH) * $dbu)}]
