@@ -66,7 +66,7 @@ EXTRA_top_6_3_close    := $(CLOSE_SCRIPTS) $(PNR_DIR)/typical_blocks.tcl $(STRIP
 STAGE_ENV_top_6_3_close = BLOCK_LIBS_TT=$(STRIPE_LIB_TT)
 # The top alone mends its closing round's route in one spot and its last
 # setup misses (mend.tcl) before its hold stage.
-EXTRA_top_6_3_mend     := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl mend_route.tcl settings/fex_top_mend.tcl)
+EXTRA_top_6_3_mend     := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl mend_route.tcl mend_check.tcl settings/fex_top_mend.tcl)
 PREVIOUS_top_6_4_hold  := 6_3_mend
 HOLD_SCRIPTS           := $(addprefix $(PNR_DIR)/,extract.tcl eco_common.tcl timing_probe.tcl)
 EXTRA_stripe_6_4_hold  := $(HOLD_SCRIPTS)

@@ -31,14 +31,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # Route repair
 # ----------------------------------------------------------------------------
 
-# The router's check over mend_box, with its report parsed: a marker is a
-# list of its type, layer and the nets it names. An unparsed report stops.
-proc box_markers {tag} {
+# The router's check over mend_box on a database, in a session of its own
+# (mend_check.tcl: the router keeps its view of the design from its first
+# check in a session), with its report parsed: a marker is a list of its
+# type, layer and the nets it names. An unparsed report stops.
+proc box_markers {tag db} {
   set report $::out_dir/6_3_mend_$tag.rpt
-  file delete $report
-  set box [lmap value $::mend_box {expr {round($value * $::dbu)}}]
-  drt::check_drc -box $box -output_file $report -marker_name mend_$tag
-  set count [[$::block findMarkerCategory mend_$tag] getMarkerCount]
+  file delete $report $report.count
+  exec env THREADS=$::env(THREADS) MEND_DB=$db MEND_BOX=$::mend_box MEND_REPORT=$report \
+    openroad -no_init -no_splash -exit [file join $::flow_dir mend_check.tcl] \
+    > $::out_dir/6_3_mend_$tag.log 2>@1
+  set stream [open $report.count]
+  set count [string trim [read $stream]]
+  close $stream
   set markers {}
   if {$count} {
     set stream [open $report]
@@ -116,7 +121,7 @@ proc patch_def {from to names} {
   }
 }
 
-set before [box_markers before]
+set before [box_markers before $out_dir/6_3_close.odb]
 puts "mend: [llength $before] router check markers in mend_box before"
 set names [marker_nets $before]
 # The router needs room to move: in run 056's first trial, the 125 nets
@@ -153,10 +158,14 @@ if {[llength $names]} {
     openroad -no_init -no_splash -exit [file join $flow_dir mend_route.tcl] > $scratch_log 2>@1
   puts "mend: scratch route [expr {[clock seconds] - $start}] s, log $scratch_log"
   patch_def $out_dir/mend_route.def $out_dir/6_3_mend_patch.def $names
+  # The scratch route drops the nets' non-default rules (mend_route.tcl).
   foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
     }
   }
   read_def -floorplan_initialize $out_dir/6_3_mend_patch.def
@@ -166,7 +175,8 @@ if {[llength $names]} {
     }
   }
 }
-set after [box_markers after]
+write_db $out_dir/6_3_mend_spliced.odb
+set after [box_markers after $out_dir/6_3_mend_spliced.odb]
 foreach marker $after {
   puts "mend: left in mend_box: $marker"
 }

@@ -6,7 +6,11 @@
 # as the stage writes it in DEF (MEND_DEF): started from the database
 # itself, this session's router stopped with a double free once it had
 # routed (run 056). The nets listed in MEND_NETS lose their wires and are routed
-# again, alone. The box around their pins, MEND_REACH um wider on each
+# again, alone, at the default width and spacing: in run 057, with the
+# tree's double-spacing rule on the 130 clock nets among them, pass 0 took
+# 17 minutes and pass 8 (88 markers) 46, the end of each on one thread;
+# without the rule pass 0 took 6 minutes.
+# The box around their pins, MEND_REACH um wider on each
 # side, bounds the session: every other net keeps the shapes of its wires
 # that lie inside, as the fixed shapes of a special net, and loses its
 # routed wires, so that the router neither routes nor checks it. The router's small patches are
@@ -20,10 +24,8 @@ read_def $::env(MEND_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(MEND_REACH) * $dbu)}]
-# In run 056 the scratch route of 10,473 nets read 10657 2828 2249 598 282
-# 182 151 123 router markers in passes 0 to 7, the last passes about seven
-# minutes each. The session ends after pass 12; the stage's check and the
-# sign-off's routing check judge what stands.
+# The session ends after pass 12; the stage's check and the sign-off's
+# routing check judge what stands.
 set end_iteration 12
 set stream [open $::env(MEND_NETS)]
 set names [split [string trim [read $stream]] \n]
@@ -90,6 +92,7 @@ proc hold_inside {net} {
 }
 
 set held 0
+set cleared 0
 set shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -104,6 +107,10 @@ foreach net [$block getNets] {
   }
   if {[dict exists $free [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
     continue
   }
   set inside [hold_inside $net]
@@ -113,6 +120,7 @@ foreach net [$block getNets] {
   }
   $net setSpecial
 }
+puts "mend_route: $cleared non-default rules cleared"
 puts "mend_route: $held nets held in the box with $shapes shapes, every other net set aside"
 
 # ----------------------------------------------------------------------------
