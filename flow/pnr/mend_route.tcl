@@ -8,8 +8,8 @@
 # routed (run 056). The nets listed in MEND_NETS lose their wires and are routed
 # again, alone, at the default width and spacing: in run 057, with the
 # tree's double-spacing rule on the 130 clock nets among them, pass 0 took
-# 17 minutes and pass 8 (88 markers) 46, the end of each on one thread;
-# without the rule pass 0 took 6 minutes.
+# 17 minutes and pass 8 (to 88 markers) 44, nearly all of it on one
+# thread; without the rule pass 0 took 6 minutes.
 # The box around their pins, MEND_REACH um wider on each
 # side, bounds the session: every other net keeps the shapes of its wires
 # that lie inside, as the fixed shapes of a special net, and loses its
