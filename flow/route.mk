@@ -73,7 +73,7 @@ EXTRA_stripe_6_4_hold  := $(HOLD_SCRIPTS)
 # The top's hold stage also brings its port capture groups into the
 # sign-off's window about the mean arrival (port_leads.tcl).
 EXTRA_top_6_4_hold     := $(HOLD_SCRIPTS) $(PNR_DIR)/port_leads.tcl
-STAGE_ENV_top_6_4_hold  = PORT_LEADS_SCRIPT=$(CURDIR)/$(PNR_DIR)/port_leads.tcl HOLD_SOURCE=6_3_mend
+STAGE_ENV_top_6_4_hold  = PORT_LEADS_SCRIPT=$(CURDIR)/$(PNR_DIR)/port_leads.tcl HOLD_SOURCE=6_3_mend HOLD_LAUNCH=1
 
 route_inputs = $(call inputs,$(1),$(2)) $(PNR_DIR)/setup_route.tcl \
                $(PNR_DIR)/settings/fex_$(1)_route.tcl $(SDC_$(1)) $(EXTRA_$(1)_$(2))

@@ -149,11 +149,15 @@ proc slower_master {inst} {
   return $twin
 }
 
-# The cells between launch and capture on a path, as database instances
+# The cells between launch and capture on a path, as database instances,
+# with the launching register too where HOLD_LAUNCH is 1: at the top after
+# the mending stage, short paths from u_normalizer's entry registers to
+# its row registers had only RVT cells between them (run 057).
+set first_point [expr {[info exists ::env(HOLD_LAUNCH)] && $::env(HOLD_LAUNCH) ? 0 : 1}]
 proc path_insts {path_end} {
   set insts {}
   set points [get_property $path_end points]
-  foreach point [lrange $points 1 end-1] {
+  foreach point [lrange $points $::first_point end-1] {
     set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
     if {$inst ni $insts} {
       lappend insts $inst
