@@ -159,6 +159,8 @@ proc path_insts {path_end} {
   set points [get_property $path_end points]
   foreach point [lrange $points $::first_point end-1] {
     set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    # A path that starts at a port has no launching cell.
+    if {$inst eq "NULL"} continue
     if {$inst ni $insts} {
       lappend insts $inst
     }
