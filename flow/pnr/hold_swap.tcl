@@ -195,7 +195,10 @@ if {[dict size $candidates]} {
   dict for {tag lines} $reports {
     foreach line $lines {
       if {[lindex $line 0] ne "cell"} continue
-      lassign $line - name slack
+      # Taken as text, not as a list, so that a name keeps its escapes.
+      if {![regexp {^cell (\S+) (\S+)$} $line - name slack]} {
+        error "hold: unparsed probe line: $line"
+      }
       if {$slack eq "none"} continue
       if {![dict exists $headroom $name] || $slack < [dict get $headroom $name]} {
         dict set headroom $name $slack
