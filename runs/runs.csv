@@ -80,3 +80,6 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 055h,fex_top,"timing and routing check (sign-off --only timing,routing)",run 055's hold-stage database,,-0.0045,-0.0045,0.0054,,63,,"PARTIAL by rule: one setup endpoint -4.5 ps at SS; hold +5.4 ps FF, +13.9 TT, +25.2 SS; clocks and electrical pass with nothing left under their pending rows; routing 63 markers with 11 shorts, all in u_normalizer between x 789 and 840 um and y 230 and 262 um, at its row clocks (record 055)"
 056a,fex_top,mending trials (scratch route of 125 nets),run 055's closed database,,,,,,725,,"router check in the 90 x 60 um box: 229 markers naming 125 nets; trial 1 (neighbours routed) 2377 markers in pass 0 after 13 min, trial 2 DRT-1231, trial 3 (other wires held as shapes) 3021 1224 1118 869 836 791 783 725 in passes 0 to 7, stopped (record 056)"
 056,fex_top,mending stage (stopped with the session),run 055's closed database,,,,,,123,,"scratch route of 10473 nets (125 named by markers, 10348 local to the box), 5608 others held with 128875 shapes: 10657 2828 2249 598 282 182 151 123 router markers in passes 0 to 7, about 20 min a pass at first and 7 later; bounded at 30 passes, not ended (record 056)"
+057b,fex_top,mending trials (scratch route to pass 0),run 055's closed database,,,,,,3068,,"r5: scratch session from the database aborted with a double free after routing; r6: a patch DEF of 125 nets read back with read_def -floorplan_initialize, 125 of 125 with their old wire length; r7: session from a DEF routed and wrote its DEF; r8: a second box check in one session repeated the first (229), a new session read 3068; r9: all 10473 nets with their non-default rules cleared, pass 0 in 6 min against 17 (record 057)"
+057a,fex_top,mending stage (stopped),run 055's closed database,,,,,,88,,"scratch route of 10473 nets with the clock rules kept: 10430 3129 2635 738 421 221 115 97 88 router markers in passes 0 to 8; pass 8 took 44 min on one thread and pass 9 stood at 20% after 20 min; stopped (record 057)"
+057,fex_top,"mending, hold and final stages to GDS",run 055's closed database,,0.0039,0.0000,0.0020,,491,,"130 clock rules cleared; scratch route 7990 2029 1725 262 46 3 3 6 0 markers in passes 0 to 8 (16 min); 491 router markers in the box after the splice, no shorts; 3 LVT swaps took SS setup from -6.9 to +3.9 ps; hold stage with launching registers as candidates: 15 scan flops LVT to RVT, FF hold +2.04 ps, SS setup +3.93 ps; 328409 fillers, GDS written (record 057)"

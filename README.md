@@ -20,24 +20,21 @@ run `config_hold`). The partition passes the sign-off command in full (run
 044b), and rebuilds from synthesis on new machines repeated that database
 stage by stage and passed it again (runs 048b, 052b and 054b, the last
 with the present twelve-run bench). The top on the changed RTL was routed
-to zero router violations and through its closing ECO round (run 055). In
-the sign-off's timing group, run with `--only` on the hold stage's
-database, one endpoint misses setup by 4.5 ps at the slow corner, which
-the ECO route cost; hold, clocks (the pixel capture registers now within
-the port-skew bound) and slew pass, and its routing check finds 63
-markers, 11 of them shorts, in one spot of the normalizer. The hold stage stops on that miss.
-A new stage between the closing round and the hold stage (`6_3_mend`,
-run 056) routes that spot again alone and swaps cells of the late path
-to a faster flavour; its first run had not ended at this commit, so no
-final top database, flat timing or top sign-off exists yet.
+to zero router violations and through its closing ECO round (run 055),
+and then through a mending stage that routes one crowded spot of the
+normalizer again, its hold stage and its final stage to GDS (run 057):
++3.93 ps setup at SS and +2.04 ps hold at FF in the flow's own timing.
+The top's full sign-off on that database had not ended at this commit, so
+the top is not signed off; flat timing and the top's shift simulation on
+its final netlists have not run.
 `make signoff` from an empty build has not been run to its end: on this
 machine it takes longer than one working session.
 
 | Item | State | Runs |
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
-| Top layout | changed RTL: detailed route to 0 router violations in 12 passes; closing round to +4.0 ps setup and +5.35 ps hold before its ECO route, which ended at its bound with 2,317 router markers (1,536 of them spacing on clock nets) and -4.5 ps setup; hold stage stopped on that miss (run 055); the mending stage's scratch route of the spot's 10,473 nets (all with their pins in a 90 x 60 um box) went from 10,657 to 2,828, 2,249, 598, 282, 182, 151 and 123 router markers in its first eight passes (about 20 minutes each at first, 7 later) and had not ended at this commit; the stage now ends its scratch route after pass 12 and leaves the markers left to the sign-off's routing check, as the closing round does (run 056); no final database | 054, 055, 056 |
-| Top sign-off | `--only` runs on run 055: the routed database before its closing round passed routing and, on the windows drawn, the deck; the hold stage's database reads one setup endpoint at -4.5 ps, hold +5.4 ps at FF, clocks and slew met, and 63 routing markers (11 shorts) in one spot of `u_normalizer`; the last full run was on a route bounded to its first pass (run 033) | 055b, 055h, 033 |
+| Top layout | changed RTL: detailed route to 0 router violations in 12 passes, closing round to -4.5 ps setup with 2,317 router markers left at its bound (run 055); mending stage: the spot's 10,473 nets routed again with their clock rules cleared, 0 markers in the scratch route after 9 passes, 491 router-check markers (no shorts) in the box after the splice, setup +3.9 ps at SS after 3 LVT swaps; hold stage with 15 launching flops given RVT: +2.04 ps hold at FF, +3.93 ps setup at SS; final stage and GDS (run 057) | 055, 057 |
+| Top sign-off | the full run on run 057's final database had not ended at this commit; `--only` runs on run 055's hold-stage database read 63 routing markers (11 shorts) in one spot of `u_normalizer`, which run 057 routed again; the last full run was on a route bounded to its first pass (run 033) | 057, 055h, 033 |
 | Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
 | Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
@@ -55,8 +52,8 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top -4.5 ps (one endpoint) after its closing round in the sign-off's timing group, run with `--only` (run 055h), -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 055h, 033 |
-| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +5.4 ps after its closing round and hold stage in the sign-off's timing group, run with `--only` (run 055h), -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 055h, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top +3.93 ps in the flow's hold stage on its final database (run 057), not yet judged by its sign-off; -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 057, 033 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +2.04 ps in the flow's hold stage on its final database (run 057), not yet judged by its sign-off; -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 057, 033 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
 | Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes (run 033) | runs 048b, 033 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
@@ -83,7 +80,7 @@ The items below are not sign-off items, and each is open.
 | Item | State |
 |---|---|
 | CI time | 1,205 s in CI's run of commit f5750bc, at the 20-minute aim; the partition's lane alone takes about 23.5 minutes on six threads (section Building), so a loaded machine takes it over |
-| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 40 min (runs 052, 054), the top's stages to global route 26 min more (run 054) and its detailed route 2 h 52 min (run 055), then the top's closing round (bounded to five ECO routing passes of about 30 minutes each, 3 h 20 min in run 055), its mending stage (over 2 h 20 min in run 056) and both sign-offs; the build folder was lost with the machine before runs 048, 050, 052 and 054, and no such run has reached its end |
+| Release run | `make signoff` from an empty build runs the levels one after the other: the partition about 3 h 40 min (runs 052, 054), the top's stages to global route 26 min more (run 054) and its detailed route 2 h 52 min (run 055), then the top's closing round (bounded to five ECO routing passes of about 30 minutes each, 3 h 20 min in run 055), its mending stage (21 minutes in run 057) and both sign-offs; the build folder was lost with the machine before runs 048, 050, 052 and 054, and no such run has reached its end |
 | Mutant survivor 91 (status copy loaded on every ring edge) | no test: the interface bounds a status read's age at 12 `ring_clk` cycles and leaves its value undefined from a core reset until 12 `ring_clk` cycles after it, and the mutant's copy takes the design's values 0 to 2 ring cycles earlier (record 047), which that rule allows, so no read at the ports tells the two apart |
 | Bench runs | the bench holds twelve runs, the sign-off command's limit, so a further case must join an existing run; `config` starts its sweep at an offset set for the dealer before its change and closes in only after six of its seven groups; `config_hold` reaches its held `pix_tuser` beat only through the present stop timing and intake depth (first keypoint columns 31, 33, 35, 38, 40, 42 and 44 of 31 to 46), and reports a short stop as a failure if either changes |
 | Whole-block mutant survivors 0, 3 and 21 | by reading (record 022), not proved: 0 changes a bit that is always 0, 3 adds bank reads that no output uses, and 21 (stripe 1's credit taken on stripe 3's beats) is equivalent only while every beat belongs to a group row; the draw on the changed dealer is the same (run 054) |
@@ -94,7 +91,7 @@ The items below are not sign-off items, and each is open.
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `port_leads.tcl` repeats the clock-arrival loop of `top_clock.tcl` (six lines), since an edit to `top_clock.tcl` starts the top's tree stage again, and opens its session as `timing_probe.tcl` does (seven lines); `eco.tcl` now sources `eco_common.tcl` (run 052) |
 | Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and routing took them 57.5 ps before the mean arrival at the slow corner (run 055), over the sign-off's 50 ps; the top's hold stage now gives their delay chain slower cells (`port_leads.tcl`), which met the bound in the sign-off's timing group; the tree stage itself still aims at 40 ps, so every new top run depends on that late step (record 055) |
-| Mending stage | the stage's box is fixed in `settings/fex_top_mend.tcl` from the sign-off's routing markers on run 055's database, so another top run needs it set again from its own check; the scratch route holds the other wires' segments and vias but not the router's small patch rectangles, which only the stage's check on the real database after the splice covers; its first trials on the 125 nets that the markers name fell by about 5% a pass, and the route of every net local to the box still had 123 router markers after eight passes, about 2 h 20 min on 8 threads (record 056) |
+| Mending stage | the stage's box is fixed in `settings/fex_top_mend.tcl` from the sign-off's routing markers on run 055's database, so another top run needs it set again from its own check; the scratch route holds the other wires' segments and vias but not the router's small patch rectangles, and after the splice the router's check found 491 markers in the box (372 between a rerouted and a held net, 119 between rerouted nets, none a short) where the scratch route had ended at 0 (run 057); the rerouted clock nets lose the tree's double-spacing rule, and three row registers of `u_normalizer` behind them then missed hold at FF by up to 2.57 ps until the hold stage gave 15 launching flops RVT (record 057) |
 | ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so twice, on a D pin in `u_normalizer` after 26 minutes and on an SI pin in `u_dealer` in the retry's third pass, so its third and last attempt routed from pass 0 again; each of its ECO routing passes takes about 30 minutes and leaves about 2,200 M1 and M2 spacing markers |
 
 ## RTL freeze
@@ -128,7 +125,7 @@ Verilog, KLayout with its Python module, and Python 3 with NumPy.
 | `make ci` | the test command, on `THREADS` threads in all (CI gives it 14): bench, coverage and mutants of both levels, design and lock checks, shape filter, four-state run, lane-count elaboration check, partition through global placement, its chains stitched after its tree with a shift simulation through every chain, early sign-off of both levels, floorplan check |
 | `make synth-stripe`, `make synth-top` | ORFS synthesis into `build/synth/` |
 | `make pnr-stripe`, `make pnr-top` | own layout stages to placement |
-| `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, two ECO rounds on the routed database (repair, then the closing round for clock leaves, slew and setup), at the top a mending stage (one spot's nets routed again alone, setup by faster flavours), the hold stage, fill and GDS |
+| `make route-stripe`, `make route-top` | tree, scan chains, repair, global and detailed route, two ECO rounds on the routed database (repair, then the closing round for clock leaves, slew and setup), at the top a mending stage (one spot's nets routed again alone at default rules, setup by faster flavours), the hold stage, fill and GDS |
 | `make abstract-stripe`, `make views-top` | hand-off views from the final database, one corner a session: LEF, slow and fast Liberty (and the partition's typical Liberty for the top's sign-off), netlist, SPEF and SDC (`ABSTRACT_SOURCE=5_cts` for early partition views) |
 | `make check-floorplan`, `make check-layout` | floorplan, Vt share, outline and scan targets of both placed or final levels |
 | `make scan-shift-stripe`, `make scan-shift-top` | shift simulation through every chain of a routed level |
