@@ -168,7 +168,18 @@ if {[llength $names]} {
       $net setNonDefaultRule NULL
     }
   }
+  # read_def in this mode also sets the block's core area anew: in run 057
+  # it moved the core's lower edge from 1.08 to 205.2 um, above the
+  # partitions, with rows, tracks, pins and instances unchanged. The core
+  # area is put back.
+  set core [$block getCoreArea]
+  set core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   read_def -floorplan_initialize $out_dir/6_3_mend_patch.def
+  $block setCoreArea [odb::Rect core_rect {*}$core]
+  set after_core [$block getCoreArea]
+  if {[list [$after_core xMin] [$after_core yMin] [$after_core xMax] [$after_core yMax]] ne $core} {
+    error "mend: core area not restored after the patch"
+  }
   foreach name $names {
     if {[[$block findNet $name] getWire] eq "NULL"} {
       error "mend: $name has no wires after the patch"
