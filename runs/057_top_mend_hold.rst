@@ -108,3 +108,51 @@ a candidate too:
 
 The 15 swaps are scan flops of ``u_normalizer`` from LVT to RVT. The
 final stage placed 328,409 fillers and streamed the GDS.
+
+The project's own checks on the final database
+==============================================
+
+.. code-block:: text
+
+   make check-layout       top: FAIL utilization -5.6% of the free core area (6196 of -111276 um2)
+                           top: FAIL macro_overlap {u_stripe0 outside the core} ... {u_stripe3 ...}
+   make check-no-256x128   PASS, 6 of 6 files
+   make scan-shift-top     SCAN PASS: 71,424 scan flops on 18 chains (clk 70,756, ring_clk 668)
+   make flat-timing        flat SS: setup worst -1.4 ps (TNS -2.9), hold worst 12.4 ps
+                           flat FF: setup worst 133.5 ps (TNS 0.0), hold worst 2.3 ps
+
+The layout check's failures come from the block's core area: the final
+database records it as (1.08, 205.2) to (1047.8, 301.3) um, where the
+closed database had (1.08, 1.08) to (1047.8, 301.3). ``read_def
+-floorplan_initialize`` of the patch set it; a test on the closed
+database showed rows, tracks, pins, instances and nets unchanged by that
+read and ``setCoreArea`` putting the old area back. The stage now does so
+and stops if the area differs (commit 135dd7f), so the top's stages from
+the mending stage on must run again.
+
+Flat timing misses setup at SS on three paths from ``pix_tdata`` inputs
+(26 among them) into ``u_dealer/pin_data``: the input delay counts from
+``u_stripe2``'s register nearest the mean arrival in the flat netlist,
+and each path holds three hold buffers and an input buffer (-1.4, -0.8
+and -0.7 ps).
+
+Run 057c: the Top's Sign-off
+============================
+
+``signoff run signoff/fex_top.toml -j 12 --record`` on run 057's final
+database (with its wrong core area). At this record's commit:
+
+.. code-block:: text
+
+   PASS 22 checks: lock size structure crossings equiv design coverage rtl
+        placement parasitics electrical bench corners gatesim grid clocks
+        constrained exceptions sdc power macros mutants
+   FAIL slack  36 of 37: nothing fails under the pending row fex_top:slack
+   FAIL lvs     7 of 8:  nothing fails under the pending row fex_top:lvs
+   FAIL ir      2 of 3:  nothing fails under the pending row fex_top:ir
+   N/A  rebuilt frozen antenna
+   routing, drc, layout: running
+
+   timing    func SS setup +3.9 ps, TT +103.9, FF +151.4; hold SS +25.0, TT +13.4, FF +6.0 ps
+             shift SS setup +780.6 ps; hold as in func
+   ir        VDD 0.93% (6.49 mV), VSS 1.28% (8.95 mV), static, ideal supplies on the M9 pins

@@ -22,11 +22,17 @@ stage by stage and passed it again (runs 048b, 052b and 054b, the last
 with the present twelve-run bench). The top on the changed RTL was routed
 to zero router violations and through its closing ECO round (run 055),
 and then through a mending stage that routes one crowded spot of the
-normalizer again, its hold stage and its final stage to GDS (run 057):
-+3.93 ps setup at SS and +2.04 ps hold at FF in the flow's own timing.
-The top's full sign-off on that database had not ended at this commit, so
-the top is not signed off; flat timing and the top's shift simulation on
-its final netlists have not run.
+normalizer again, its hold stage and its final stage to GDS (run 057).
+In the top's full sign-off on that database (run 057c), slack (+3.9 ps
+setup at SS, +6.0 ps hold at FF), LVS and IR drop fail only because their
+pending rows no longer fail, and the 22 other checks that had ended at
+this commit pass; its routing, DRC and layout checks had not ended. That database also carries a wrong core area, which the mending
+stage's read-back of its patch set and which the project's floor-plan
+check found; the stage now puts the area back, so the top's stages from
+the mending stage on must run again and be signed off again. The top is
+therefore not signed off. Flat timing on run 057's final netlists misses
+setup at SS by 1.4 ps on three pixel-input paths; the top's shift
+simulation through both final netlists passes.
 `make signoff` from an empty build has not been run to its end: on this
 machine it takes longer than one working session.
 
@@ -34,9 +40,9 @@ machine it takes longer than one working session.
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
 | Top layout | changed RTL: detailed route to 0 router violations in 12 passes, closing round to -4.5 ps setup with 2,317 router markers left at its bound (run 055); mending stage: the spot's 10,473 nets routed again with their clock rules cleared, 0 markers in the scratch route after 9 passes, 491 router-check markers (no shorts) in the box after the splice, setup +3.9 ps at SS after 3 LVT swaps; hold stage with 15 launching flops given RVT: +2.04 ps hold at FF, +3.93 ps setup at SS; final stage and GDS (run 057) | 055, 057 |
-| Top sign-off | the full run on run 057's final database had not ended at this commit; `--only` runs on run 055's hold-stage database read 63 routing markers (11 shorts) in one spot of `u_normalizer`, which run 057 routed again; the last full run was on a route bounded to its first pass (run 033) | 057, 055h, 033 |
-| Flat timing | -263.5 ps setup (SS) and -120.0 ps hold (FF) on run 033's trees; not run with the present clock structure | 033 |
-| Gate-level and shift runs | pass on the partition's final netlist and the routed netlists of run 033, at both levels | 033, 048b |
+| Top sign-off | run 057c, full run on run 057's final database: 22 checks pass, and slack, lvs and ir fail only on their pending rows, which no longer fail; routing, DRC and layout had not ended at this commit; the database's core area is wrong (see above) | 057c |
+| Flat timing | run 057's final netlists: setup -1.4 ps at SS (TNS -2.9 ps, three `pix_tdata` inputs into `u_dealer/pin_data`), hold +12.4 ps at SS; setup +133.5 ps and hold +2.3 ps at FF | 057 |
+| Gate-level and shift runs | shift simulation through both levels' final netlists passes on 71,424 scan flops in 18 chains (run 057); the sign-off's gate-level runs pass on run 057's database (run 057c) | 057, 057c, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
 
 Open items are listed with their figures in `signoff/pending`, and the
@@ -52,10 +58,10 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top +3.93 ps in the flow's hold stage on its final database (run 057), not yet judged by its sign-off; -69.9 ps in its sign-off of run 033; flat -263.5 ps (run 033) | runs 048b, 057, 033 |
-| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +2.04 ps in the flow's hold stage on its final database (run 057), not yet judged by its sign-off; -36.0 ps in its sign-off of run 033, flat -120.0 ps (run 033) | runs 048b, 057, 033 |
+| Core clock, slow corner | 1.0 GHz, setup met | partition met, +3.5 ps in its sign-off (runs 044b, 048b); top +3.9 ps in its sign-off on run 057's database (run 057c); flat -1.4 ps on three pixel-input paths (run 057) | runs 048b, 057c, 057 |
+| Hold at the fast corner | met | partition met, +4.89 ps in its sign-off (runs 044b, 048b); top +6.0 ps in its sign-off on run 057's database (run 057c); flat +2.3 ps (run 057) | runs 048b, 057c, 057 |
 | Ring clock | 250 MHz | 1.64 ns of slack at synthesis | run 006 |
-| Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,369 scan flops on 18 chains through both routed netlists, shift simulation passes (run 033) | runs 048b, 033 |
+| Scan shift | 100 MHz, every flop a scan flop | partition: 16,039 scan flops on four chains, shift simulation passes on the routed netlist (run 048b); top: 71,424 scan flops on 18 chains through both final netlists, shift simulation passes (run 057) | runs 048b, 057 |
 | Pixel throughput | 4 pixels per cycle | 4.0005 | bench workload |
 | Stall-free density | 7 keypoints per 1000 pixels per stripe | 7.042, no stalled frame | bench workload |
 | Bank address to Haar response | at most 6 cycles, every response (plan: 6) | 6, largest over every response, measured at the SRAM ports by the bench's monitor | run 049, every RTL run |
@@ -66,7 +72,7 @@ is an estimate.
 | Partition utilization | 52% | 52.0% of the core with the SRAMs counted after placement (run 031), 53.2% routed (run 048), 253.2 x 203.0 um | runs 031, 048 |
 | Top outline | about 3.5:1 | 1,048.9 x 302.4 um, 3.47:1 | run 033 |
 | Channels between partitions | at most 12 um | held by the floorplan check | run 020 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 044b); top 3.02% VDD and 2.79% VSS at the partition u_stripe0 on its old grid, over its 1.5%; 0.91% on the denser grid with the partitions' current alone (estimate, run 036) | runs 041, 033, 036 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.43% (3.01 mV) at 133.6 mW on the bench workload (estimate: SRAM views typical only, run 044b); top 0.93% on VDD and 1.28% on VSS in its sign-off on run 057's database (estimate: SRAM power from Liberty only, run 057c) | runs 044b, 057c |
 | SLVT share | at most 28% of cells | partition 16.0% routed (fill and decap not counted); top 12.8% routed | runs 048, 033 |
 | Layers | partition M1 to M6, top signals to M7, power M8 and M9 | held by the floorplan check | runs 017, 020 |
 | 256x128 instances | none | none in either level's synthesized or final netlist or final DEF; CI checks the netlists it builds | `make check-no-256x128` |
