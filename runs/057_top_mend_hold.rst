@@ -140,19 +140,34 @@ Run 057c: the Top's Sign-off
 ============================
 
 ``signoff run signoff/fex_top.toml -j 12 --record`` on run 057's final
-database (with its wrong core area). At this record's commit:
+database (with its wrong core area), 4,162 s:
 
 .. code-block:: text
 
-   PASS 22 checks: lock size structure crossings equiv design coverage rtl
-        placement parasitics electrical bench corners gatesim grid clocks
-        constrained exceptions sdc power macros mutants
-   FAIL slack  36 of 37: nothing fails under the pending row fex_top:slack
-   FAIL lvs     7 of 8:  nothing fails under the pending row fex_top:lvs
-   FAIL ir      2 of 3:  nothing fails under the pending row fex_top:ir
-   N/A  rebuilt frozen antenna
-   routing, drc, layout: running
+   SIGNOFF FAIL fex_top (not signed off): 24 passed; failed: ir, lvs, slack;
+     open: routing, drc; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL slack  36 of 37: nothing fails under the pending row fex_top:slack: remove the row
+   FAIL lvs     7 of 8:  nothing fails under the pending row fex_top:lvs: remove the row
+   FAIL ir      2 of 3:  nothing fails under the pending row fex_top:ir: remove the row
+   OPEN routing 5 of 16: Corner Spacing M2 76, M3 151, M4 42, M5 4; Lef58EolKeepOut
+                M3 3, M4 54, M5 33; Lef58SpacingEndOfLine M3 1, M4 11, M5 3;
+                Metal Spacing M4 1 (379, no short)
+   OPEN drc     3 of 7: M2.S.6 61, M3.S.6 151, M4.S.2 22, M5.S.2 6 on the 651 of
+                3,255 windows drawn; 1,193,655 markers in 19 rules that stock
+                blocks break too, not judged
 
    timing    func SS setup +3.9 ps, TT +103.9, FF +151.4; hold SS +25.0, TT +13.4, FF +6.0 ps
              shift SS setup +780.6 ps; hold as in func
    ir        VDD 0.93% (6.49 mV), VSS 1.28% (8.95 mV), static, ideal supplies on the M9 pins
+
+The pending rows for slack, lvs and ir are removed. The figures that the
+run wrote to ``runs/signoff.csv`` include core_area_um2 = 1.0061e+05, read
+from the wrong core area; the die is 3.1719e+05 um2.
+
+Every routing marker lies in x 760 to 860 um and y 228 to 276 um and is
+between a net that the mending stage routed again and one that it held.
+For 167 of the 379, the held net has a patch rectangle within 0.1 um of
+the marker in the DEF that the scratch session started from; the session
+holds the held nets' segments and vias but not those rectangles. The DRC
+markers are the same corners and line ends. The scratch route's own check
+ended at zero markers.

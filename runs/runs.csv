@@ -83,5 +83,5 @@ run,level,stage,netlist,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,n
 057b,fex_top,mending trials (scratch route to pass 0),run 055's closed database,,,,,,3068,,"r5: scratch session from the database aborted with a double free after routing; r6: a patch DEF of 125 nets read back with read_def -floorplan_initialize, 125 of 125 with their old wire length; r7: session from a DEF routed and wrote its DEF; r8: a second box check in one session repeated the first (229), a new session read 3068; r9: all 10473 nets with their non-default rules cleared, pass 0 in 6 min against 17 (record 057)"
 057a,fex_top,mending stage (stopped),run 055's closed database,,,,,,88,,"scratch route of 10473 nets with the clock rules kept: 10430 3129 2635 738 421 221 115 97 88 router markers in passes 0 to 8; pass 8 took 44 min on one thread and pass 9 stood at 20% after 20 min; stopped (record 057)"
 057,fex_top,"mending, hold and final stages to GDS",run 055's closed database,,0.0039,0.0000,0.0020,,491,,"130 clock rules cleared; scratch route 7990 2029 1725 262 46 3 3 6 0 markers in passes 0 to 8 (16 min); 491 router markers in the box after the splice, no shorts; 3 LVT swaps took SS setup from -6.9 to +3.9 ps; hold stage with launching registers as candidates: 15 scan flops LVT to RVT, FF hold +2.04 ps, SS setup +3.93 ps; 328409 fillers, GDS written (record 057)"
-057c,fex_top,"full sign-off (routing, drc and layout running at this row)",run 057's final database,,0.0039,0.0000,0.0060,,,,"22 checks pass; slack, lvs and ir fail only on pending rows that no longer fail; timing +3.9 ps setup at SS and +6.0 ps hold at FF; IR 0.93% VDD and 1.28% VSS (estimate); the database's core area is wrong (record 057)"
+057c,fex_top,full sign-off,run 057's final database,,0.0039,0.0000,0.0060,,379,,"SIGNOFF FAIL: 24 checks pass; slack, lvs and ir fail only on pending rows that no longer fail (removed); routing open with 379 corner and end-of-line markers (no short) between rerouted and held nets in the mended spot, DRC open with 240 judged markers there; +3.9 ps setup at SS, +6.0 ps hold at FF; IR 0.93% VDD and 1.28% VSS (estimate); core_area_um2 in runs/signoff.csv comes from the wrong core area (record 057)"
 057d,fex_top,"project checks on the final database",run 057's final database,,-0.0014,-0.0029,0.0023,,,,"flat timing: SS setup -1.4 ps on three pix_tdata input paths, FF hold +2.3 ps; top shift simulation passes (71424 scan flops, 18 chains); no 256x128 instance; floor-plan check fails on the core area that the mending stage's read_def set (record 057)"

@@ -20,19 +20,19 @@ fex_stripe,timed_endpoints,67246
 fex_stripe,wire_length_um,790442
 fex_top,bench_bank_read_latency_cycles,6
 fex_top,bench_keypoint_cycles,80
-fex_top,bench_keypoints_per_kpixel,7.07
+fex_top,bench_keypoints_per_kpixel,7.042
 fex_top,bench_lanes,5
 fex_top,bench_pixels_per_cycle,4.0005
-fex_top,cell_area_um2,6125.47
-fex_top,core_area_um2,314272
+fex_top,cell_area_um2,5934.72
+fex_top,core_area_um2,100612
 fex_top,die_area_um2,317186
 fex_top,excepted_endpoints,218
 fex_top,exceptions,14
-fex_top,hold_slack_ns,-0.036014
+fex_top,hold_slack_ns,0.006029
 fex_top,max_delays_ns,1
 fex_top,period_ns,1
-fex_top,power_mw,571.404
-fex_top,setup_slack_ns,-0.069935
-fex_top,synth_cells,28827
-fex_top,timed_endpoints,31380
-fex_top,wire_length_um,633176
+fex_top,power_mw,572.075
+fex_top,setup_slack_ns,0.003928
+fex_top,synth_cells,29054
+fex_top,timed_endpoints,31602
+fex_top,wire_length_um,552123

@@ -23,16 +23,17 @@ with the present twelve-run bench). The top on the changed RTL was routed
 to zero router violations and through its closing ECO round (run 055),
 and then through a mending stage that routes one crowded spot of the
 normalizer again, its hold stage and its final stage to GDS (run 057).
-In the top's full sign-off on that database (run 057c), slack (+3.9 ps
-setup at SS, +6.0 ps hold at FF), LVS and IR drop fail only because their
-pending rows no longer fail, and the 22 other checks that had ended at
-this commit pass; its routing, DRC and layout checks had not ended. That database also carries a wrong core area, which the mending
-stage's read-back of its patch set and which the project's floor-plan
-check found; the stage now puts the area back, so the top's stages from
-the mending stage on must run again and be signed off again. The top is
-therefore not signed off. Flat timing on run 057's final netlists misses
-setup at SS by 1.4 ps on three pixel-input paths; the top's shift
-simulation through both final netlists passes.
+In the top's full sign-off on that database (run 057c), timing (+3.9 ps
+setup at SS, +6.0 ps hold at FF), LVS and IR drop pass, as do 24 other
+checks; routing and DRC stay open: 379 corner and end-of-line markers,
+none a short, remain in the spot, each between a net that the mending
+stage routed again and one that it held. That database also carries a
+wrong core area, which the mending stage's read-back of its patch set and
+which the project's floor-plan check found; the stage now puts the area
+back, so the top's stages from the mending stage on must run again and be
+signed off again. The top is therefore not signed off. Flat timing on run
+057's final netlists misses setup at SS by 1.4 ps on three pixel-input
+paths; the top's shift simulation through both final netlists passes.
 `make signoff` from an empty build has not been run to its end: on this
 machine it takes longer than one working session.
 
@@ -40,7 +41,7 @@ machine it takes longer than one working session.
 |---|---|---|
 | Partition layout | routed to 0 router violations, two ECO rounds and a hold stage; SIGNOFF PASS on all 28 checks | 044b, 048b, 052b, 054b |
 | Top layout | changed RTL: detailed route to 0 router violations in 12 passes, closing round to -4.5 ps setup with 2,317 router markers left at its bound (run 055); mending stage: the spot's 10,473 nets routed again with their clock rules cleared, 0 markers in the scratch route after 9 passes, 491 router-check markers (no shorts) in the box after the splice, setup +3.9 ps at SS after 3 LVT swaps; hold stage with 15 launching flops given RVT: +2.04 ps hold at FF, +3.93 ps setup at SS; final stage and GDS (run 057) | 055, 057 |
-| Top sign-off | run 057c, full run on run 057's final database: 22 checks pass, and slack, lvs and ir fail only on their pending rows, which no longer fail; routing, DRC and layout had not ended at this commit; the database's core area is wrong (see above) | 057c |
+| Top sign-off | run 057c, full run on run 057's final database: SIGNOFF FAIL only because the pending rows for slack, lvs and ir no longer fail (they are now removed); 24 more checks pass; routing (379 markers, no short) and DRC (240 judged markers on the 651 windows drawn) stay open in the mending stage's spot; the database's core area is wrong (see above) | 057c |
 | Flat timing | run 057's final netlists: setup -1.4 ps at SS (TNS -2.9 ps, three `pix_tdata` inputs into `u_dealer/pin_data`), hold +12.4 ps at SS; setup +133.5 ps and hold +2.3 ps at FF | 057 |
 | Gate-level and shift runs | shift simulation through both levels' final netlists passes on 71,424 scan flops in 18 chains (run 057); the sign-off's gate-level runs pass on run 057's database (run 057c) | 057, 057c, 048b |
 | Bench, coverage, mutants | pass at both levels on the changed RTL and the twelve-run bench, bank latency measured at the SRAM ports | 049, 054 |
@@ -97,7 +98,7 @@ The items below are not sign-off items, and each is open.
 | Review finding 3 | the burst limit (three size-21 keypoints at two columns, five at 34) is run in one partition at a time; bursts in several partitions at once stall sooner and no run checks them |
 | Repeated code | `top_clock.tcl` keeps its own leaf split at the tree stage beside `split_leaf` of `eco_common.tcl`, which the closing round uses, and the diagnostic `scripts/probe_global_route.tcl` repeats the leaf loop of `clock_slew.tcl` (six lines), since an edit to `clock_slew.tcl` starts the partition's closing round again; `port_leads.tcl` repeats the clock-arrival loop of `top_clock.tcl` (six lines), since an edit to `top_clock.tcl` starts the top's tree stage again, and opens its session as `timing_probe.tcl` does (seven lines); `eco.tcl` now sources `eco_common.tcl` (run 052) |
 | Pixel capture port skew | the tree stage balances the registers that capture `pix_t*` 40 ps ahead of the partitions' inside arrival, and routing took them 57.5 ps before the mean arrival at the slow corner (run 055), over the sign-off's 50 ps; the top's hold stage now gives their delay chain slower cells (`port_leads.tcl`), which met the bound in the sign-off's timing group; the tree stage itself still aims at 40 ps, so every new top run depends on that late step (record 055) |
-| Mending stage | the stage's box is fixed in `settings/fex_top_mend.tcl` from the sign-off's routing markers on run 055's database, so another top run needs it set again from its own check; the scratch route holds the other wires' segments and vias but not the router's small patch rectangles, and after the splice the router's check found 491 markers in the box (372 between a rerouted and a held net, 119 between rerouted nets, none a short) where the scratch route had ended at 0 (run 057); the rerouted clock nets lose the tree's double-spacing rule, and three row registers of `u_normalizer` behind them then missed hold at FF by up to 2.57 ps until the hold stage gave 15 launching flops RVT (record 057) |
+| Mending stage | the stage's box is fixed in `settings/fex_top_mend.tcl` from the sign-off's routing markers on run 055's database, so another top run needs it set again from its own check; the scratch route holds the other wires' segments and vias but not their patch rectangles, and it reported 0 markers where the sign-off's routing check then found 379 in the box (run 057c), every one between a rerouted and a held net and 167 of them within 0.1 um of a held net's patch; the rerouted clock nets lose the tree's double-spacing rule, and three row registers of `u_normalizer` behind them then missed hold at FF by up to 2.57 ps until the hold stage gave 15 launching flops RVT (record 057) |
 | ECO route time | every round on the partition's routed database stops once on the same untouched scan-enable pin without access (DRT-1231) and loses its route's first part to the retry (about 28 minutes on the earlier machine, about 7 in run 048); the top's closing round in run 055 stopped so twice, on a D pin in `u_normalizer` after 26 minutes and on an SI pin in `u_dealer` in the retry's third pass, so its third and last attempt routed from pass 0 again; each of its ECO routing passes takes about 30 minutes and leaves about 2,200 M1 and M2 spacing markers |
 
 ## RTL freeze
